@@ -1,0 +1,58 @@
+// Small register FIFO
+
+module gec_fifo #(
+    parameter WIDTH = 8,
+    parameter DEPTH_BITS = 1
+) (
+    input  wire                  clk,
+    input  wire                  core_rst_n,
+    input  wire                  push,
+    input  wire [WIDTH-1:0]      push_data,
+    input  wire                  pop,
+    output wire                  valid,
+    output wire [WIDTH-1:0]      data,
+    output wire [DEPTH_BITS:0]   count
+);
+
+    localparam DEPTH = 1 << DEPTH_BITS;
+
+    reg [WIDTH-1:0]      entry_q [0:DEPTH-1];
+    reg [DEPTH_BITS-1:0] write_pointer_q;
+    reg [DEPTH_BITS-1:0] read_pointer_q;
+    reg [DEPTH_BITS:0]   count_q;
+
+    wire take = pop & valid;
+
+    // Store the pushed word
+    always @(posedge clk) begin
+        if (push) begin
+            entry_q[write_pointer_q] <= push_data;
+        end
+    end
+
+    // Advance pointers and count
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            write_pointer_q <= {DEPTH_BITS{1'b0}};
+            read_pointer_q <= {DEPTH_BITS{1'b0}};
+            count_q <= {(DEPTH_BITS+1){1'b0}};
+        end else begin
+            if (push) begin
+                write_pointer_q <= write_pointer_q + 1'b1;
+            end
+            if (take) begin
+                read_pointer_q <= read_pointer_q + 1'b1;
+            end
+            if (push & !take) begin
+                count_q <= count_q + 1'b1;
+            end else if (take & !push) begin
+                count_q <= count_q - 1'b1;
+            end
+        end
+    end
+
+    assign valid = (count_q != {(DEPTH_BITS+1){1'b0}});
+    assign data = entry_q[read_pointer_q];
+    assign count = count_q;
+
+endmodule
