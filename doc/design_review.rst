@@ -1,0 +1,167 @@
+=================
+gec design review
+=================
+
+The plan was reviewed twice before design work, each time by reading it
+against the statement of work and working concrete cases through it. Nothing
+was run in either review. Rows 1 to 10 come from the first review and rows 11
+to 16 from the second. Every fault below is settled in the plan, and
+*gec specification*, *gec interface* and *gec integration notes* describe the
+fixed design. The testbench is being written, so every bench run is marked
+planned until it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - One subtree of three bytes, then idle input. The slot that would code
+       the last byte must start with the hidden layer of a symbol that does
+       not exist, so the last symbol is never coded and TLAST never leaves.
+     - serious
+     - An output-only slot codes the symbol in hand when no context waits,
+       and a hidden-only slot starts the array from idle. A sustained run
+       takes neither.
+     - ``test=single_subtree`` (planned), TLAST within 160n + 600 cycles,
+       and ``test=workload`` (planned), 160 cycles a symbol
+   * - 2
+     - Pass 3 of symbol k-1 leaves logits 224 to 255 in groups 2 and 3, which
+       drain while those groups are gated for the hidden layer. Chain 1 stops
+       and 32 logits are lost.
+     - serious
+     - Each drain chain has its own clock gate, open while it holds data.
+       Group gating follows the data through the lane pipeline.
+     - ``test=allsyms`` (planned), every symbol value 0 to 255, with the
+       bench's check that every logit reaches the probability unit once per
+       symbol
+   * - 3
+     - At the start of slot k+1, symbol k, symbol k+1 and the context of k+2
+       are all live. A two-entry FIFO that frees an entry only after its
+       symbol is coded is full and never frees.
+     - serious
+     - The hidden layer pops the context FIFO once it has read the entry. The
+       symbol and its TLAST go into a separate four-entry symbol queue.
+     - ``test=workload`` (planned), subtrees back to back, with a watchdog
+   * - 4
+     - The output register holds a beat with TVALID high. If TREADY only
+       reaches a register, the next output is chosen without it, and a beat
+       is lost or sent twice. BREADY and RREADY fail the same way.
+     - serious
+     - Each ready input drives the load enables of its own output slice at
+       the edge, the one exception to registered ports.
+       ``m_axis_code_tready`` has 340 ps to reach 74 enables.
+     - ``test=backpressure`` and ``test=axi_random`` (planned)
+   * - 5
+     - After an odd number of row commits, an AXI reset alone clears the
+       request toggle while the core's copy is 1, so the core writes zeros
+       into row 0 of a table. A core reset alone makes the core repeat the
+       last commit.
+     - serious
+     - Each domain reads the other's registered reset, and both ends of every
+       handshake clear while either reset is asserted. An access pending when
+       the core enters reset completes with SLVERR.
+     - ``test=resets`` (planned), each reset alone in each state of each
+       handshake, and an access in the first cycle after each reset
+   * - 6
+     - At power-up the coder's gate enable is unknown, so its registers see no
+       edge during reset and ``m_axis_code_tvalid`` stays unknown.
+     - serious
+     - Every gate is open while its domain is in reset. The minimum reset
+       lengths cover the reset pipeline and the gate latch.
+     - four-state reset simulation (planned), and ``test=resets`` (planned)
+       at the minimum lengths from a random start state
+   * - 7
+     - With the upper SRAM of each weight stack mirrored, weights 0 and 2 and
+       weights 1 and 3 put their read data at the same heights. Each lane
+       slice gets half the gap, about 91% density before buffers.
+     - serious
+     - Weights 0 and 3 are mirrored in y, so the four pin bands lie at four
+       heights and each lane group spans the whole gap (about 46%).
+     - placed density and congestion check, and the slice-placement check
+   * - 8
+     - 1 + floor(2^(255/20)) is 6,889, not 6,890.
+     - minor
+     - Corrected. The 13-bit width and the 2^21 bound on the total still hold.
+     - the model's frequency-table check against an exact calculation
+   * - 9
+     - A core reset after some beats of subtree n have left without TLAST.
+       Subtree n+1 then ends with TLAST, and the DMA sees one packet made of
+       part of n and all of n+1.
+     - minor
+     - No logic change. The DMA channel must be reset with the core, as the
+       integration notes state.
+     - ``test=resets`` (planned), core reset in mid-traffic, then the next
+       subtree's code complete and correct
+   * - 10
+     - The sign-off run handles about 110,000 synthesized cells in one level,
+       below the ceiling of 150,000. The 271 x 181 um outline holds 66% only
+       up to about 77,600 cells, and hold repair on 1,760 SRAM pins adds a few
+       thousand.
+     - minor
+     - The ceiling stays at twice the estimate. Synthesis keeps below 110,000
+       cells, and the outline is set from the first routed pass.
+     - cell counts at synthesis, placement and routing in ``runs/``
+   * - 11
+     - A core reset after 1,000 bytes of a 3,000-byte subtree, with ENABLE
+       still 1 in the AXI4-Lite domain. The core either takes byte 1,001 as a
+       root and closes the rest as a well-formed but wrong packet, or waits
+       for an enable event that never comes.
+     - serious
+     - A core reset also clears ENABLE, and no node beat is accepted until
+       software enables again. The node source must restart at a subtree
+       root, as the integration notes state.
+     - ``test=resets`` (planned), ENABLE reads 0 and TREADY stays 0 after a
+       core reset until software enables
+   * - 12
+     - An AXI reset alone during a long subtree, then new shifts and ENABLE
+       written while it is still being coded. If the copy loads on enable, the
+       rest of the subtree uses the new shifts and the decoder loses the
+       stream. A normal disable, reconfigure and enable does the same.
+     - serious
+     - The copy is loaded only when the core is stopped and idle. An ENABLE
+       written during a stop is held until then, and no new subtree is
+       accepted meanwhile.
+     - ``test=writes_running`` (planned), SHIFTS and ENABLE written during a
+       subtree and during a stop
+   * - 13
+     - ``axil_clk`` arrives 40 ps after ``clk`` at the ports. With both edges
+       at 0 ps and 8 ps hold uncertainty in block timing, a path between the
+       clocks left at 0 ps slack misses hold in silicon, and chip timing with
+       the Liberty model cannot see it.
+     - serious
+     - The integration notes limit the port skew to 20 ps in either
+       direction, and the constraints add 20 ps to the setup and hold
+       uncertainty between the clocks.
+     - timing sign-off of the paths between the clocks
+   * - 14
+     - With 32 inputs at 127 x 127 a logit sum reaches 516,128, which needs a
+       logit shift of 12. The largest INT16 bias is then worth 8 logit steps,
+       and a trained bias of 64 steps cannot be loaded.
+     - serious
+     - BIAS_SHIFT (0 to 15) shifts the INT16 bias left before the addition,
+       in the registers and the model. The memory and its reads are
+       unchanged.
+     - ``test=workload`` and ``test=allsyms`` (planned), with BIAS_SHIFT not
+       0
+   * - 15
+     - At the end of slot k the symbol queue holds k to k+3. An array that
+       waits on a full queue starts slot k+1 only after k has drained, so each
+       symbol takes at least 192 cycles.
+     - serious
+     - The array never waits on the symbol queue. The context unit waits for
+       space in both the context FIFO and the symbol queue.
+     - ``test=workload`` (planned), 160 cycles a symbol
+   * - 16
+     - A chain of one-child nodes nine levels deep gives the ninth byte depth
+       8. A 3-bit depth wraps to 0 where a decoder would saturate at 7, and
+       the two select different embedding rows.
+     - serious
+     - Depth saturates at 7 in the specification, the model and the node
+       queue manager.
+     - ``test=single_subtree`` (planned), with a subtree deeper than eight
+       levels

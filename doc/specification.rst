@@ -1,0 +1,807 @@
+=================
+gec specification
+=================
+
+The design
+==========
+
+gec codes the occupancy bytes of lidar octree subtrees into a range-coded
+byte stream. A small neural network predicts each byte from its place in the
+tree, and a range coder codes the byte with the predicted frequencies. The
+block is one flat ASAP7 hard macro with a 1.375 GHz core clock (727 ps),
+about 75,000 standard cells and eleven SRAM macros. The lidar compression SoC
+carries two instances, and each serves two 128-beam sensors.
+
+The reference model (Python, ``model/``) defines every result bit for bit, and
+the RTL must match it. What is seen at the ports and registers is specified in
+*gec interface*, and what the chip must provide in *gec integration notes*.
+
+No figure in this document has been measured yet. Sizes and timings are
+planned or estimated from the macro abstracts, the cell libraries and the
+specification's limits, and the run records in ``runs/`` will replace them.
+
+Data flow
+=========
+
+Occupancy bytes arrive on the west edge, four to a beat, in breadth-first
+order, one subtree at a time. The last byte of a subtree carries TLAST. Each
+byte is coded as one symbol in the range 0 to 255.
+
+1. The node queue manager gives each byte its node entry (parent and
+   grandparent occupancy, octant, depth and a first-child flag) and writes one
+   entry for the next level for every set bit of the byte.
+2. The context unit reads four embedding rows, adds them element by element
+   and requantizes the 32 sums to INT8. The context goes into a two-entry
+   context FIFO, and the symbol with its TLAST goes into a four-entry symbol
+   queue.
+3. The MAC array runs the hidden layer (32 inputs, 32 outputs, ReLU) and the
+   output layer (32 inputs, 256 logits).
+4. The probability unit adds each logit's bias, requantizes the logit to INT8,
+   looks up its frequency and accumulates the cumulative count, the frequency
+   and the total for the coded symbol.
+5. The range coder codes the symbol and hands its bytes to the output packer.
+   At the last symbol of a subtree it flushes, and the packer closes the
+   subtree's code packet with TLAST on the east edge.
+
+Every occupancy is known before it is coded, so steps 1 and 2 run ahead of the
+MAC array and are never on the throughput path. The context unit takes a node
+only when both the context FIFO and the symbol queue have space. The hidden
+layer pops the context FIFO as soon as it has read the entry, and the
+probability unit pops the symbol queue after the symbol's last output pass.
+
+Arithmetic
+==========
+
+Every layer uses INT8 operands and INT32 accumulators. The rules below are
+exact, and the reference model implements them in the same order.
+
+Requantization of a signed value ``v`` by a shift ``s`` (0 to 31)::
+
+    m = |v|                        if s = 0
+    m = (|v| + 2^(s-1)) >> s       if s > 0
+    requant(v, s) = sign(v) * m, saturated to [-128, 127]
+
+This is an arithmetic right shift with rounding half away from zero.
+
+The network, with ``Ep``, ``Eg``, ``Es`` and ``Eo`` the parent, grandparent,
+sibling and octant-depth embeddings, ``Wh`` and ``Wo`` the hidden and output
+weights and ``b`` the INT16 logit biases::
+
+    c[j] = requant(Ep[parent][j] + Eg[grandparent][j]
+                   + Es[sibling][j] + Eo[octdepth][j], CTX_SHIFT)      j = 0..31
+    h[n] = requant(max(0, sum_j c[j] * Wh[j][n]), HIDDEN_SHIFT)       n = 0..31
+    z[m] = sum_j h[j] * Wo[j][m] + (sext(b[m]) << BIAS_SHIFT)         m = 0..255
+    x[m] = requant(z[m], LOGIT_SHIFT)
+
+CTX_SHIFT, HIDDEN_SHIFT and LOGIT_SHIFT range from 0 to 31 and BIAS_SHIFT
+from 0 to 15. The left shift of the bias lets a trained bias of up to
+2^30 in accumulator units be loaded from a 16-bit field.
+
+The frequency of a logit is taken from a 256-entry table of 13-bit constants::
+
+    f[m] = FREQ[x[m] + 128]        FREQ[k] = 1 + floor(2^(k/20)),  k = 0..255
+
+FREQ runs from 2 (k = 0) to 6,889 (k = 255, since 2^12.75 = 6,888.6). The
+table is generated with an exact integer comparison, not in floating point.
+For the coded symbol ``S``::
+
+    cum   = sum of f[m] for m < S
+    freq  = f[S]
+    total = sum of f[m] for all m
+
+Widths follow from these bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Quantity
+     - Range
+     - Held in
+   * - Context sum
+     - -512 to 508
+     - 10 bits
+   * - Hidden sum (``c`` and ``Wh`` INT8)
+     - at most 32 x 128 x 128 = 2^19 in magnitude
+     - 21 bits
+   * - Logit sum with bias
+     - at most 520,192 + 2^30 in magnitude
+     - INT32, never overflows
+   * - total
+     - 512 to 256 x 6,889 = 1,763,584
+     - 21 bits
+   * - r = floor(range / total)
+     - 9 to 2^23 - 1
+     - 23 bits
+
+Range coder
+-----------
+
+The coder is the LZMA range encoder. Its state is a 33-bit ``low``, a 32-bit
+``range``, an 8-bit ``cache`` and a 16-bit ``pending`` count. At the start of
+every subtree ``low = 0``, ``range = 0xFFFFFFFF``, ``cache = 0`` and
+``pending = 1``. Each symbol is coded as follows::
+
+    r = floor(range / total)
+    low = low + r * cum
+    range = r * freq
+    while range < 2^24:
+        range = (range << 8) mod 2^32
+        shift_low()
+
+    shift_low():
+        if (low mod 2^32) < 0xFF000000 or low >= 2^32:
+            carry = low >> 32
+            emit (cache + carry) mod 256
+            repeat pending - 1 times: emit (0xFF + carry) mod 256
+            pending = 0
+            cache = (low >> 24) mod 256
+        pending = pending + 1
+        low = (low mod 2^24) << 8
+
+After the last symbol of a subtree the coder calls ``shift_low`` five times to
+flush, and the packet closes. The first byte of every packet is 0. Because
+``r`` is at least 9 and ``freq`` at least 2, ``range`` is at least 18 after the
+multiply, so at most three shifts follow a symbol.
+
+Node queue
+==========
+
+A subtree is a sequence of levels in breadth-first order. Level 0 is the root,
+a single node. A node entry holds 23 bits::
+
+    {parent[7:0], grandparent[7:0], octant[2:0], depth[2:0], first_child}
+
+The root entry is all zero with ``first_child = 1``. For the byte ``B`` of a
+node with entry ``E`` at level ``d`` (counted from 0 without limit), every set
+bit ``i`` of ``B``, in order from 0 to 7, appends a child entry to level d+1::
+
+    parent = B, grandparent = E.parent, octant = i,
+    depth = min(d + 1, 7), first_child = (i is the lowest set bit of B)
+
+Depth saturates at 7, so every level below the eighth uses the depth-7 rows of
+the octant-depth table.
+
+The context of a byte with entry ``E`` is formed from four indices: the parent
+index ``E.parent``, the grandparent index ``E.grandparent``, the sibling index
+(0 when ``E.first_child`` is set, otherwise the previous byte of the same
+level) and the octant-depth row ``8 * E.depth + E.octant``.
+
+The entries live in two 2048 x 39 lists used ping-pong: level d is read from
+one while level d+1 is written to the other. Bits 38 to 23 of each word are
+written as zero. A level is counted in full even when it holds more than 2048
+entries, so that level boundaries stay right.
+
+Entries beyond index 2047 of a level are dropped and set OVERFLOW. A byte at
+index 2048 or more of its level has no entry. It is coded with the zero
+context (all four indices 0), and its children are written as above with
+``E`` taken as zero except for the depth, which comes from ``d`` (so
+``parent = B`` and ``grandparent = 0``). Excess bytes after a complete tree
+also use the zero context and write no children. The rules for TLAST, excess
+bytes and the error bits are given in *gec interface*, section Node stream.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 12 30 20
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Contents
+     - Accesses per symbol
+   * - node list 0 and 1
+     - fakeram7_2048x39
+     - 2048 x 39
+     - one level's node entries each, ping-pong
+     - 1 read, up to 8 writes
+   * - parent, grandparent and sibling embedding
+     - fakeram7_256x256
+     - 256 x 256
+     - 32 INT8 per occupancy value
+     - 1 read each
+   * - octant-depth embedding
+     - fakeram7_64x256
+     - 64 x 256
+     - 32 INT8 per row 8 x depth + octant
+     - 1 read
+   * - weight 0 and 1
+     - fakeram_256x128
+     - 256 x 128
+     - 16 INT8 weights per row
+     - 160 reads
+   * - weight 2 and 3
+     - fakeram_256x128
+     - 256 x 128
+     - 16 INT8 weights per row
+     - 128 reads
+   * - bias
+     - fakeram7_256x32
+     - 256 x 32
+     - two INT16 logit biases per word
+     - 128 reads
+
+The bias memory gives one word a cycle. The drain chains deliver two logits a
+cycle for 128 cycles, so one INT32 bias a word would need 256 reads a symbol
+where only one read a cycle is possible. Each word therefore holds two INT16
+biases, those of logits 64p+i and 64p+32+i, and words 0 to 127 are used.
+
+The macros have no write mask. Tables are written over AXI4-Lite through a
+staging register that collects a row and commits it with the row's last word.
+Table writes are accepted only while the encoder is stopped and idle, so they
+never meet a read. The row layouts and the commit rule are given in
+*gec interface*, section Table windows. Each macro sits behind a wrapper with
+a registered read, and its read data is captured in a register before any
+logic.
+
+MAC array and schedule
+======================
+
+Lanes
+-----
+
+The array has L = 64 lanes in four groups of 16. Group g takes its weights from
+weight SRAM g, one INT8 weight a lane each cycle, so the four SRAMs read one
+512-bit row a cycle at a common address. Row j (0 to 31) holds the hidden
+layer, with the weight from context element j to hidden output n in lane n
+(groups 0 and 1). Row 32 + 32p + j holds pass p (0 to 3) of the output layer,
+with the weight from hidden element j to logit 64p + n in lane n. Rows 160 to
+255 are unused.
+
+Each lane holds a weight register (8 bits), its own copy of the broadcast
+activation (8), a product register (16), an accumulator (32) and a result
+register (32). The accumulator loads the product on the first row of a pass
+and adds it on the remaining rows, in one cycle. The activation is broadcast
+through three register stages: one source register, one copy per lane group
+and one per lane. A row whose address is presented in cycle t passes the SRAM read, the weight
+and activation registers and the product register, and is added into the
+accumulators in cycle t+3, so the drain lags the reads by four cycles as
+planned.
+
+At the end of each pass the accumulators are copied into the result
+registers, which form two drain chains of 32 lanes: chain 0 through groups 0
+and 1 (logits 64p to 64p+31, or the 32 hidden outputs) and chain 1 through
+groups 2 and 3 (logits 64p+32 to 64p+63). Each chain shifts one place a cycle,
+so 64 results leave the array in 32 cycles, exactly one pass. Hidden outputs
+leave through chain 0, are requantized with ReLU and are written into the
+second of two hidden-activation buffers.
+
+The full slot
+-------------
+
+A full slot takes 160 cycles. Slot k runs the hidden layer of symbol k+1, then
+the four output passes of symbol k. Running the hidden layer one symbol ahead
+removes the bubble between the two layers, so in a sustained run the weight
+SRAMs read a row in every cycle. The drain columns below lag the compute
+columns by the lane pipeline, four cycles as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 14 20 20
+
+   * - Cycles
+     - Rows read
+     - SRAMs
+     - Groups computing
+     - Chain 0 drains
+     - Chain 1 drains
+   * - 0 to 31
+     - 0 to 31, hidden layer of k+1
+     - 0, 1
+     - 0, 1
+     - logits 192 to 223 of k-1
+     - logits 224 to 255 of k-1
+   * - 32 to 63
+     - 32 to 63, pass 0 of k
+     - 0 to 3
+     - 0 to 3
+     - hidden outputs of k+1
+     - nothing
+   * - 64 to 95
+     - 64 to 95, pass 1 of k
+     - 0 to 3
+     - 0 to 3
+     - logits 0 to 31 of k
+     - logits 32 to 63 of k
+   * - 96 to 127
+     - 96 to 127, pass 2 of k
+     - 0 to 3
+     - 0 to 3
+     - logits 64 to 95 of k
+     - logits 96 to 127 of k
+   * - 128 to 159
+     - 128 to 159, pass 3 of k
+     - 0 to 3
+     - 0 to 3
+     - logits 128 to 159 of k
+     - logits 160 to 191 of k
+
+Chain 0 is busy in every cycle of a sustained run, and chain 1 drains pass 3
+of the previous symbol while groups 2 and 3 compute nothing. The logits leave
+in pairs (64p+i on chain 0, 64p+32+i on chain 1), matching the bias word
+layout. The hidden outputs of k+1 are in their buffer long before pass 0 of
+slot k+1 begins.
+
+Slot types
+----------
+
+At each slot boundary the scheduler picks one of the following, in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Slot
+     - Cycles
+     - Taken when
+   * - full
+     - 160
+     - a symbol with its hidden result is in hand, a context waits in the
+       context FIFO and the coder side can take one more symbol
+   * - output-only
+     - 128
+     - a symbol with its hidden result is in hand, no context waits and the
+       coder side can take one more symbol
+   * - hidden-only
+     - 32 plus the drain
+     - no symbol is in hand and a context waits (the slot ends when the
+       hidden result is in its buffer)
+   * - wait
+     - 
+     - a symbol is in hand but the coder side cannot take another, or there is
+       nothing to do
+
+The output-only slot codes the last symbol of a subtree without waiting for
+the next subtree, and the hidden-only slot starts the array from idle or after
+a gap in the input. A sustained run takes neither. The coder side signals
+that it can take one more symbol with a credit from the probability unit. The
+array never waits on the symbol queue, and there is no stall inside a slot, so
+no stall signal fans out to the lanes.
+
+Throughput
+----------
+
+A sustained run uses only full slots with no idle cycle between them, so it
+takes exactly 160 cycles a symbol. The figure is measured by the workload run
+of the testbench. Subtrees are sent back to back (TVALID high, full beats where
+possible) with ``m_axis_code_tready`` high. With T(b) the clk cycle at which
+node beat b is accepted and F(b) the index of its first byte in the workload::
+
+    cycles per symbol = (T(b1) - T(b0)) / (F(b1) - F(b0))
+
+where b0 is the first beat with F >= 128 and b1 the first beat with
+F >= N - 128, for N bytes in the workload. The figure must be at most 160.
+
+The array size is a parameter. L = 32 and L = 16 use 2 and 4 physical rows per
+logical row and take 288 and 576 cycles a symbol. Only L = 64 meets the
+throughput target, and it is the size built.
+
+Latency
+-------
+
+From idle, a subtree of n bytes sent at once must close with TLAST on
+``m_axis_code`` within 160n + 600 clk cycles of the acceptance of its first
+beat, with ``m_axis_code_tready`` high. The planned path is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles (estimate)
+   * - input slice, node queue and context unit
+     - 15
+   * - hidden-only slot of the first symbol, with its drain
+     - 70
+   * - full slots for symbols 0 to n-2
+     - 160 (n - 1)
+   * - output-only slot of the last symbol
+     - 128
+   * - drain of pass 3, probability unit
+     - 45
+   * - coder and flush
+     - 80
+   * - packer and output slice
+     - 5
+
+The sum is about 160n + 180, which leaves about 420 cycles of margin.
+
+Clock gating
+------------
+
+Clock gates sit on each lane group, on each drain chain and on the
+probability unit and range coder together, seven in all. A lane group's gate
+opens with the first row of a block that uses the group and stays open until
+the last row has reached the accumulators, so the window follows the data
+through the lane pipeline. A drain chain's gate is open while the chain holds
+data, which keeps chain 1 shifting while groups 2 and 3 are idle. The coder's
+gate opens a fixed number of cycles (at least four) before logits flow and
+stays open while the probability unit or the coder has work. Every gate is
+open while its domain is in reset, and its test enable is ``scan_en``.
+
+Probability unit and range coder
+================================
+
+The probability unit reads one bias word a cycle, adds the two shifted biases
+to the logit pair, requantizes both logits and looks up both frequencies in
+two copies of the frequency table. It accumulates ``cum``, ``freq`` and
+``total`` over 128 cycles and passes them with the symbol's TLAST to a
+two-entry result queue in front of the coder. The probability unit gives the
+array its credit while the result queue will have space for the symbol.
+
+The coder works on one symbol at a time from the result queue. Its cycle
+budget is the 160 cycles of a full slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles (planned)
+   * - divide, one quotient bit a cycle (r has at most 23 bits)
+     - 23
+   * - r x cum, shift-add (cum has at most 21 bits)
+     - 21
+   * - r x freq, shift-add (freq has at most 13 bits)
+     - 13
+   * - renormalization, at most three shifts
+     - 3
+   * - control and hand-over
+     - about 10
+   * - total per symbol
+     - about 70
+
+The flush adds five ``shift_low`` steps at the end of a subtree. The coder
+hands one byte a cycle to the packer. A carry that releases a run of pending
+bytes takes one cycle a byte, and because a symbol adds at most three bytes
+the result queue absorbs such a run. The packer fills 64-bit beats and hands
+them to the output register slice at the east edge.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - Port
+     - Period
+     - Drives
+   * - clk
+     - ``clk``
+     - 727 ps
+     - the datapath, every SRAM and the core control
+   * - axil_clk
+     - ``axil_clk``
+     - 1454 ps
+     - the AXI4-Lite port, the configuration registers and the staging
+       register
+
+axil_clk is clk divided by two outside the block, with its rising edges on
+every other rising edge of clk. Paths between the two clocks are ordinary
+single-cycle paths of 727 ps, and there are no synchronizers. The two clock
+ports may be skewed by up to 20 ps in either direction, so the constraints add
+20 ps to the setup and hold uncertainty of every path between the clocks
+(42 ps for setup and 28 ps for hold). The clock tree balances both clocks
+together.
+
+No single-cycle pulse crosses between the domains, because axil_clk could miss
+a clk pulse and clk would see an axil_clk pulse twice. Requests use levels or
+toggles. Table commits and sticky-error clears use toggle handshakes, and the
+configuration and status cross as levels.
+
+Resets
+======
+
+Both resets are synchronous and active low, because the ASAP7 scan flops have
+no asynchronous reset. Each is registered twice at the boundary. Only control
+registers are reset, and SRAM contents survive both resets. Each domain reads
+the other's registered reset directly, and both ends of every handshake
+between the domains are cleared while either reset is asserted, so a reset of
+one side alone never invents, repeats or loses a request. Both clocks must run
+while either reset is asserted.
+
+Minimum lengths
+---------------
+
+``rst_n`` must be held low for at least 16 clk cycles and ``s_axil_aresetn``
+for at least 8 axil_clk cycles. The longest chain each reset must clear is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - rst_n (clk cycles)
+     - s_axil_aresetn (axil_clk cycles)
+   * - reset register pair at the boundary
+     - 2
+     - 2
+   * - clock-gate latch passes the open enable (clk domain only)
+     - 1
+     - 
+   * - first edge that clears the registers
+     - 1
+     - 1
+   * - other domain sees the reset at its next edge and clears its end of
+       each handshake
+     - 2 (one axil_clk cycle)
+     - 1 (two clk cycles)
+   * - total
+     - 6
+     - 4
+
+Each minimum is at least twice the longest chain. The margin covers a reset
+register stage that a unit may add for fanout during timing closure, and it
+lets a four-state simulation start from unknown values in every register,
+including the reset pair itself and the gate enables.
+
+Core reset alone
+----------------
+
+A core reset abandons the subtree in flight. Its code packet ends without
+TLAST, and the beats already sent stay sent. The core returns to STOPPED, its
+configuration copy, sticky errors and counters clear, and every queue and the
+coder state clear. The AXI4-Lite side holds ENABLE at 0 while it sees the core
+reset, so ENABLE reads 0 afterwards and no node beat is accepted until
+software enables the encoder again. SHIFTS and the table contents are kept.
+The node source must restart at a subtree root, and the DMA channel must be
+reset with the core (see *gec integration notes*, section Resets).
+
+AXI reset alone
+---------------
+
+An AXI reset clears CTRL and SHIFTS and the axil side of every handshake. The
+core keeps its configuration copy, sees ENABLE at 0 and stops in the usual
+way: it accepts the subtree in flight up to its TLAST beat, codes it and then
+stops. Sticky errors and counters are in the clk domain and are kept.
+
+Enable and stop
+---------------
+
+The core has three states: STOPPED, RUNNING and STOPPING. In STOPPED, when
+ENABLE is 1 and the core is idle, it loads its configuration copy (the four
+shifts) and goes RUNNING. When ENABLE falls, it goes STOPPING, finishes the
+subtree in flight with the same copy and accepts no new subtree, and when it
+is idle again it goes STOPPED. The copy is loaded only in STOPPED and idle, so
+an ENABLE written during a stop is held until then, and no subtree is ever
+coded with two configurations. The exact rules at the ports are in
+*gec interface*, section Enable and stop.
+
+Modes and test
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 25 45
+
+   * - Mode
+     - scan_en
+     - Clocks
+     - Use
+   * - func
+     - 0
+     - clk 727 ps, axil_clk 1454 ps
+     - normal operation
+   * - shift
+     - 1
+     - both at 10 ns (100 MHz)
+     - scan shift
+
+Scan is inserted after synthesis with 16 chains, ``scan_in[i]`` to
+``scan_out[i]``, stitched after placement so that each chain follows the
+placement. A chain stays in one clock domain or has a lockup latch where it
+crosses. The RTL leaves ``scan_in`` unconnected and ties ``scan_out`` to 0.
+The clock gates are ASAP7 ICG cells behind one wrapper, with their test enable
+on ``scan_en``, so every gated register shifts.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle at 1.5:1 with the long edge north, at 66%
+utilization counted over macros and standard cells together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - 2 x fakeram7_2048x39, 20.33 x 166.6 um
+     - 6,774
+   * - 3 x fakeram7_256x256, 33.25 x 84.0 um
+     - 8,379
+   * - 1 x fakeram7_64x256, 33.25 x 46.8 um
+     - 1,556
+   * - 4 x fakeram_256x128, 16.72 x 84.0 um
+     - 5,618
+   * - 1 x fakeram7_256x32, 8.36 x 42.0 um
+     - 351
+   * - macros
+     - 22,680
+   * - about 75,000 cells at 0.125 um2 (estimate)
+     - 9,375
+   * - core at 66%
+     - 48,570
+
+At 1.5:1 that is 270 x 180 um, and the outline is set at 271 x 181 um
+(49,050 um2, 65.4% at 75,000 cells). It stays at or below 66% up to about
+77,600 cells. The node lists are 166.6 um tall and must stand upright, because
+their pins are on M4, so the core must be at least 173 um tall with the
+keep-outs above and below. At 1.5:1 and 66% that holds while the standard
+cells take at least 7,000 um2 (about 56,000 cells). Hold repair on the 1,760
+SRAM data and control input pins and the clock tree add cells after placement,
+so 271 x 181 um is an estimate. It is set from the first routed pass at 66%
+and fixed at RTL freeze.
+
+Columns
+-------
+
+The macros stand in columns that follow the data from west to east. Every
+SRAM has its pins on one long side (west in R0), with the read data at the
+bottom of the macro. Facing east means flipped left to right (MY), and R180
+or MX add a flip top to bottom (mirrored in y).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Column
+     - x (um)
+     - Contents
+   * - node lists
+     - 0 to 55
+     - List 0 stands at the west edge facing east (MY) and list 1 faces west
+       (R0). The input registers and the node queue manager sit in the 14 um
+       channel between them.
+   * - context
+     - 60 to 145
+     - Parent (MY) over grandparent (R180) face east, and sibling (R0) over
+       octant-depth (MX) face west, with the adders in the 18.5 um channel
+       between. The four read-data bands meet around y = 84 um (parent 84 to
+       121, grandparent 47 to 84, sibling 84 to 121, octant-depth 72 to 84).
+   * - MAC
+     - 150 to 250
+     - Weight 0 (R180) over weight 1 (MY) face east, and weight 2 (R0) over
+       weight 3 (MX) face west. The lane groups fill the 66 um gap between
+       the stacks, and the scheduler and broadcast source sit in the short
+       gaps between pin bands.
+   * - coder
+     - 250 to 271
+     - The bias SRAM faces west (R0) at the drain chains' exit, beside the
+       probability unit, the range coder and the output packer at the east
+       edge.
+
+The four weight read-data bands lie at four heights: weight 0 at 131 to
+168 um, weight 1 at 0 to 37 um, weight 2 at 84 to 121 um and weight 3 at 47
+to 84 um. Each lane group therefore spans the whole gap in front of its own
+band. A band of 36.6 um holds 16 lanes, so a lane gets a slice about 2.3 um
+tall and 66 um wide (about 152 um2) for about 70 um2 of logic, which is about
+46% density before buffers.
+
+A placement script puts each lane's weight, activation, product, accumulator
+and result registers in the lane's slice, bits in order along the slice, level
+with the lane's eight read-data pins. The script must find every register it
+targets in each new netlist and stop the build on a missing name, and after
+legalization every targeted register must sit at its scripted site.
+Synthesized logic fills in around the slices.
+
+The AXI4-Lite registers sit in the strip north of the context and MAC
+columns, above the macro stacks (168 um), near the SRAMs they write.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M6
+     - ``s_axis_node_*`` at the height of the input registers (M6 crosses
+       node list 0, which blocks M1 to M4)
+   * - east
+     - M6
+     - ``m_axis_code_*``, level with the output register slice
+   * - north
+     - M5
+     - ``s_axil_*`` over the context and MAC columns, ``clk``, ``axil_clk``
+       and ``rst_n`` near the middle, ``scan_*``
+
+Signals use M1 to M7 and power uses M8 and M9, with straps on M5 and M6 as
+described below.
+
+Power grid
+==========
+
+The grid has four levels.
+
+* Rails on M1 and M2 along the 0.27 um cell rows.
+* Straps on M5 (vertical) and M6 (horizontal) at a 5.4 um pitch over the
+  standard cells.
+* Over each SRAM, M5 straps joined to the macro's M4 supply pins, with a 2 um
+  keep-out around the macro.
+* A mesh on M8 (horizontal) and M9 (vertical). The M9 straps are the block's
+  supply pins (VDD and VSS).
+
+The static drop must stay at or below 3% per rail. The specification gives the
+SRAM power for the analysis: 5 mW per active 256x256 or 2048x39 macro and
+3 mW per smaller one. With all eleven active that is 43 mW (five at 5 mW, six
+at 3 mW), an estimate. The standard-cell power comes from the activity of the
+workload run. The M8 and M9 pitch is set in the power grid script, and it is
+the first setting to change if the drop is too high.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Item
+     - Budget
+     - Derivation
+   * - Lane accumulate
+     - one cycle
+     - 727 ps less 22 ps uncertainty, about 60 ps flop clock to output, about
+       25 ps setup and 5% OCV leaves about 590 ps for the 32-bit add and load
+       select, which take about 300 ps at SS (estimate)
+   * - SRAM read to register
+     - one cycle
+     - Clock to output is 218 ps in the typical-only model, 240 ps with 10%
+       added, so 727 - 22 - 240 - 25 leaves about 440 ps for the wire to the
+       lane.
+   * - SRAM inputs
+     - setup and hold 55 ps
+     - 50 ps in the typical-only model, with 10% added, and hold repair on
+       1,760 pins
+   * - Paths between the clocks
+     - 727 ps
+     - uncertainty 42 ps setup and 28 ps hold, with the 20 ps port skew
+   * - Node stream
+     - 415 ps inside
+     - 727 - 290 - 22, for each input and output
+   * - Coded stream
+     - 340 ps inside
+     - 727 - 365 - 22, in which ``m_axis_code_tready`` must reach the 74
+       load enables of the output slice (64 data, 8 keep, last, valid)
+   * - AXI4-Lite
+     - 632 ps inside
+     - 1454 - 800 - 22
+   * - rst_n
+     - 340 ps inside
+     - 727 - 365 - 22 to the first reset register
+   * - Throughput
+     - 160 cycles a symbol
+     - sustained across subtree boundaries
+   * - Coder
+     - about 70 of 160 cycles
+     - see Probability unit and range coder
+   * - Cells
+     - about 75,000 placed
+     - The specification's ceiling is 150,000. Synthesis settings keep below
+       110,000 synthesized cells, the most that the sign-off run handles in
+       one level on the build machine.
+   * - SLVT
+     - at most 25% of cells
+     - LVT is the default, and SLVT is used on the lane accumulate and the
+       ready fanout where timing needs it
+   * - Static IR drop
+     - 3% per rail
+     - SRAM power 43 mW (estimate) plus the workload's standard-cell power
+
+Every port is registered at the boundary, with no logic before the first
+register or after the last. The one exception is a ready input
+(``m_axis_code_tready``, ``s_axil_bready`` and ``s_axil_rready``), which
+drives the load enables of its own output register slice at the edge. A ready
+that only reached a register would lose or repeat a transfer.
