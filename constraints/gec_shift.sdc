@@ -1,0 +1,61 @@
+# gec scan shift constraints (ps, fF)
+
+# Clocks
+# Both clocks run at 100 MHz in shift, with rising edges aligned.
+create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
+create_clock -name axil_clk -period 10000 -waveform {0 5000} [get_ports axil_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# The two clock ports may arrive up to 20 ps apart at the block boundary.
+# Add that to the uncertainty of the paths between the clocks only.
+set_clock_uncertainty -setup 42 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup 42 -from [get_clocks axil_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold 28 -from [get_clocks axil_clk] -to [get_clocks clk]
+
+# Mode
+# Hold the scan enable high: every scan flop loads SI, and every clock gate
+# is held open through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports m_axis_code_*]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM models have a typical view only, so they get 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set axil_edge [at_mean_arrival axil_clk]
+
+# Ports of the clk domain, chains 0 to 14 included
+set core_inputs [get_ports {s_axis_node_tdata[*] s_axis_node_tkeep[*] s_axis_node_tlast s_axis_node_tvalid m_axis_code_tready rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_outputs [get_ports {s_axis_node_tready m_axis_code_tdata[*] m_axis_code_tkeep[*] m_axis_code_tlast m_axis_code_tvalid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_edge -max 3000 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 3000 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# Ports of the axil_clk domain, chain 15 included
+set axil_inputs [concat [get_ports {s_axil_*} -filter "direction == input"] [get_ports {scan_in[15]}]]
+set axil_outputs [concat [get_ports {s_axil_*} -filter "direction == output"] [get_ports {scan_out[15]}]]
+set_input_delay {*}$axil_edge -max 3000 $axil_inputs
+set_input_delay {*}$axil_edge -min 0 $axil_inputs
+set_output_delay {*}$axil_edge -max 3000 $axil_outputs
+set_output_delay {*}$axil_edge -min 0 $axil_outputs

@@ -1,0 +1,72 @@
+# Flow settings
+
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set design gec
+
+# Threads
+set_thread_count 8
+
+# Floorplan
+set target_utilization 0.66
+set aspect_ratio 1.5
+set macro_halo 2.0
+set macro_stack_gap 1.08
+
+# The core starts 2.16 um in from the die, a whole number of rows (0.27 um)
+# and of M4 tracks (0.048 um), so that SRAMs set on the core edge have their
+# M4 pins on track.
+set die_margin 2.16
+
+# The node list SRAMs (166.6 um) stand upright with a halo and a few rows
+# above them.
+set min_core_height 173.0
+
+# Rows and taps
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Scan
+set scan_chain_count 16
+set scan_enable_port scan_en
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_flops {}
+foreach vt {L R SL} {
+    foreach size {1 2 3 4} {
+        dict set scan_flops SDFHx${size}_ASAP7_75t_$vt 1
+    }
+}
+
+# Cells barred from repair, as in synthesis
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+
+# Macro columns: channels between facing SRAMs, in um
+set node_channel 14.0
+set context_channel 18.5
+set mac_gap 66.56
+set min_bias_channel 6.0
+set min_row_width 3.0
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {0.12 0.072 5.4}
+set strap_m6 {0.288 0.096 5.4}
+set mesh_width 1.6
+set mesh_pitch 16.0
+
+# MAC lane slices
+set lane_count 64
+set lanes_per_group 16
+
+# Placement
+# Densities from 0.50 to 0.80 moved the worst slack after placement by over
+# 100 ps with no trend, so the stock value stays.
+set place_density 0.60
