@@ -46,7 +46,8 @@ set_design_rules -same_polarity
 read_rtl -top gec {*}$sources
 read_sdc -read_dir /opt/signoff $constraints
 
-synthesize
+# Keep the inner stages beside the netlist, which guide the equivalence check
+synthesize -stages [file rootname $netlist]_stages
 write_netlist $netlist
 
 # Report cells, Vt mix and timing

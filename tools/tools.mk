@@ -9,3 +9,16 @@ PNR_RUN = laypnr -exit -no_init -no_splash
 # Simulation and equivalence
 SIM_RUN = poppy
 EQUIV_RUN = eqcheck
+
+# Short simulations: $(call sim_rtl,TOP,FILE_LIST,PLUSARGS), sim_netlist alike
+# Netlists run from X with the kit's cell functions and no timing.
+sim_rtl = $(SIM_RUN) sim -f $(2) --top $(1) $(3)
+sim_netlist = $(SIM_RUN) sim -nospecify -f $(2) --top $(1) $(3)
+
+# Equivalence with the RTL: tools/equiv.sh NETLIST STAGES WORK SOURCES..
+# STAGES is the folder that synthesis writes beside its netlist.
+EQUIV_CHECK = tools/equiv.sh
+
+# Settings that only the place and route tool reads, sourced by the layout
+# stages after the wire values
+export LAYOUT_HOOK := tools/layout_hook.tcl
