@@ -120,3 +120,82 @@ $(RESULTS)/placed.def: $(RESULTS)/placed.odb
 # Constraints and taps of the placed design, ahead of routing
 early: $(RESULTS)/placed.def
 	signoff run signoff/gec.toml --early $(RESULTS)/placed.def $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+
+# Short checks
+# NETLIST and DATABASE name the last stage of the flow. Give them on the
+# command line to check another stage.
+NETLIST ?= $(RESULTS)/placed.v
+DATABASE ?= $(RESULTS)/placed.odb
+CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
+CHECKS := $(RESULTS)/checks
+SIM_MODELS := $(CHECKS)/models
+SIM_SRAMS := $(addprefix $(SIM_MODELS)/,fakeram7_2048x39.v fakeram7_256x256.v fakeram7_256x32.v fakeram_256x128.v) tb/models/fakeram7_64x256.v
+CHECK_TARGETS := check_database scan_sim reset_sim equiv
+
+.PHONY: checks check_database scan_sim reset_sim reset_sim_rtl reset_sim_netlist equiv
+
+$(RESULTS)/placed.v: $(RESULTS)/placed.odb
+$(REPORTS)/scan_chains.rpt: $(RESULTS)/scan_stitch.odb
+$(RESULTS)/synth_stages: $(RESULTS)/synth.v
+
+# Cell models of every Vt and SRAM models, made from the kit's
+$(SIM_MODELS)/cells.v: scripts/sim_models.py
+	python3 scripts/sim_models.py $(PLATFORM_DIR) $(SIM_MODELS)
+
+# Floorplan, Vt mix and scan check of any stage's database
+check_database: $(DATABASE)
+	@mkdir -p $(CHECKS)
+	@echo "== check_database $(DATABASE)"
+	CHECK_DB=$(DATABASE) $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(CHECKS)/check_database.log
+	@grep -qx 'check: all passed' $(CHECKS)/check_database.log
+
+# Shift a pattern through every scan chain
+scan_sim: $(NETLIST) $(CHAIN_REPORT) $(SIM_MODELS)/cells.v
+	@mkdir -p $(CHECKS)/scan_sim
+	@echo "== scan_sim $(NETLIST)"
+	@printf '%s\n' $(SIM_MODELS)/cells.v $(SIM_SRAMS) $(NETLIST) tests/gec_scan_tb.sv > $(CHECKS)/scan_sim/files.f
+	$(call sim_netlist,gec_scan_tb,$(CHECKS)/scan_sim/files.f,+chains=$(CHAIN_REPORT) +flops=$$(grep -cE '^\s*SDFHx[0-9]+_ASAP7' $(NETLIST))) \
+	    2>&1 | tee $(CHECKS)/scan_sim/scan_sim.log
+	@grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(CHECKS)/scan_sim/scan_sim.log
+
+# Control outputs after both resets from X, on the RTL and on the netlist
+reset_sim: reset_sim_rtl reset_sim_netlist
+
+reset_sim_rtl: $(SIM_MODELS)/cells.v
+	@mkdir -p $(CHECKS)/reset_sim_rtl
+	@echo "== reset_sim_rtl"
+	@printf '%s\n' $(SIM_SRAMS) tb/models/ICGx1_ASAP7_75t_L.v $(RTL) tests/gec_reset_tb.sv > $(CHECKS)/reset_sim_rtl/files.f
+	$(call sim_rtl,gec_reset_tb,$(CHECKS)/reset_sim_rtl/files.f) 2>&1 | tee $(CHECKS)/reset_sim_rtl/reset_sim.log
+	@grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(CHECKS)/reset_sim_rtl/reset_sim.log
+
+reset_sim_netlist: $(NETLIST) $(SIM_MODELS)/cells.v
+	@mkdir -p $(CHECKS)/reset_sim_netlist
+	@echo "== reset_sim_netlist $(NETLIST)"
+	@printf '%s\n' $(SIM_MODELS)/cells.v $(SIM_SRAMS) $(NETLIST) tests/gec_reset_tb.sv > $(CHECKS)/reset_sim_netlist/files.f
+	$(call sim_netlist,gec_reset_tb,$(CHECKS)/reset_sim_netlist/files.f) 2>&1 | tee $(CHECKS)/reset_sim_netlist/reset_sim.log
+	@grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(CHECKS)/reset_sim_netlist/reset_sim.log
+
+# Prove the last netlist equal to the RTL
+equiv: $(NETLIST) $(RESULTS)/synth_stages
+	@mkdir -p $(CHECKS)
+	@echo "== equiv $(NETLIST)"
+	$(EQUIV_CHECK) $(NETLIST) $(RESULTS)/synth_stages $(CHECKS)/equiv $(RTL) 2>&1 | tee $(CHECKS)/equiv.log
+
+# Run every short check, then fail if any of them failed
+checks:
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	    echo "== checks: $$target"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$target; then \
+	        echo "== checks: $$target passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        echo "== checks: $$target FAILED"; \
+	        failed="$$failed $$target"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	    echo "checks: failed:$$failed"; \
+	    exit 1; \
+	fi; \
+	echo "checks: all passed"

@@ -32,13 +32,18 @@ set ratio [expr {double([$core dx]) / [$core dy]}]
 check outline [expr {abs($ratio - $aspect_ratio) < 0.01}] [format "core %.2f x %.2f um, ratio %.3f" [um [$core dx]] [um [$core dy]] $ratio]
 
 # Check the utilization: cells, taps and macros over the core
+# Fill and decap cells are left out, so that a routed database reads the same
+# as the placed one.
 set used 0.0
 set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
-    if {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
         incr cells
         if {[string match *_ASAP7_75t_SL [$master getName]]} {
             incr slvt
