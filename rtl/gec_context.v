@@ -31,7 +31,7 @@ module gec_context (
     output wire         ctx_idle
 );
 
-    localparam STAGES = 6;
+    localparam STAGES = 7;
 
     // Reserve FIFO and queue space for every node in flight
     reg  [1:0] ctx_used_q;
@@ -171,12 +171,15 @@ module gec_context (
             wire [7:0] grandparent_value = grandparent_row_q[8*element+7:8*element];
             wire [7:0] sibling_value = sibling_row_q[8*element+7:8*element];
             wire [7:0] octdepth_value = octdepth_row_q[8*element+7:8*element];
-            wire [9:0] pair_first = {{2{parent_value[7]}}, parent_value} + {{2{grandparent_value[7]}}, grandparent_value};
-            wire [9:0] pair_second = {{2{sibling_value[7]}}, sibling_value} + {{2{octdepth_value[7]}}, octdepth_value};
+            reg  [8:0] pair_first_q;
+            reg  [8:0] pair_second_q;
             reg  [9:0] sum_q;
 
+            // Add in pairs first, since the four rows come from SRAMs far apart
             always @(posedge clk) begin
-                sum_q <= pair_first + pair_second;
+                pair_first_q <= {parent_value[7], parent_value} + {grandparent_value[7], grandparent_value};
+                pair_second_q <= {sibling_value[7], sibling_value} + {octdepth_value[7], octdepth_value};
+                sum_q <= {pair_first_q[8], pair_first_q} + {pair_second_q[8], pair_second_q};
             end
 
             gec_requant #(
