@@ -141,11 +141,12 @@ module gec_axil_regs (
     end
 
     // Decode the register page
-    wire       write_aligned = (write_addr[1:0] == 2'b00);
-    wire       write_register_page = write_aligned & (write_addr[15:5] == 11'd0);
+    // Address bits 1:0 are ignored, as every access is a whole word.
+    wire       write_register_page = (write_addr[15:5] == 11'd0);
     wire       write_ctrl = write_register_page & (write_addr[4:2] == INDEX_CTRL);
     wire       write_status = write_register_page & (write_addr[4:2] == INDEX_STATUS);
     wire       write_shifts = write_register_page & (write_addr[4:2] == INDEX_SHIFTS);
+    wire       write_read_only = write_register_page & ((write_addr[4:2] == INDEX_ID) | (write_addr[4:2] == INDEX_NODE_BYTES) | (write_addr[4:2] == INDEX_CODE_BYTES) | (write_addr[4:2] == INDEX_CODE_PACKETS));
 
     // Decode the table windows
     reg       table_hit;
@@ -155,7 +156,7 @@ module gec_axil_regs (
     reg       table_last;
 
     always @(*) begin
-        table_hit = write_aligned;
+        table_hit = 1'b1;
         table_select = 4'd0;
         table_row = write_addr[12:5];
         table_word = write_addr[4:2];
@@ -201,7 +202,8 @@ module gec_axil_regs (
     wire table_commit = table_write & table_last;
     wire status_clear = write_exec & write_status & core_rst_n;
     wire write_immediate = write_exec & ~table_commit & ~status_clear;
-    wire write_okay = (write_ctrl & core_rst_n) | write_shifts | table_write;
+    // Writes to read-only registers complete with OKAY and change nothing
+    wire write_okay = (write_ctrl & core_rst_n) | write_shifts | write_read_only | table_write;
 
     // Write the staging register
     reg  [255:0] staging_q;
@@ -344,7 +346,7 @@ module gec_axil_regs (
     end
 
     // Select the read data
-    wire       read_register_page = (ar_addr_in_q[1:0] == 2'b00) & (ar_addr_in_q[15:5] == 11'd0);
+    wire       read_register_page = (ar_addr_in_q[15:5] == 11'd0);
     reg [31:0] read_data;
     reg        read_okay;
 
