@@ -46,8 +46,10 @@ byte is coded as one symbol in the range 0 to 255.
 Every occupancy is known before it is coded, so steps 1 and 2 run ahead of the
 MAC array and are never on the throughput path. The context unit takes a node
 only when both the context FIFO and the symbol queue have space. The hidden
-layer pops the context FIFO as soon as it has read the entry, and the
-probability unit pops the symbol queue after the symbol's last output pass.
+layer pops the context FIFO as soon as it has read the entry. The
+probability unit pops the symbol queue when the symbol's first logit arrives
+and holds the symbol itself until its last logit, because an output-only slot
+can follow a full slot with no gap between the two symbols' logits.
 
 Arithmetic
 ==========
