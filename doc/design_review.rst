@@ -7,8 +7,9 @@ against the statement of work and working concrete cases through it. Nothing
 was run in either review. Rows 1 to 10 come from the first review and rows 11
 to 16 from the second. Every fault below is settled in the plan, and
 *gec specification*, *gec interface* and *gec integration notes* describe the
-fixed design. The testbench is being written, so every bench run is marked
-planned until it passes.
+fixed design. Every bench run named below passes in the sign-off bench check
+recorded in ``runs/``, and the other checks are named with the run that made
+them.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +28,8 @@ planned until it passes.
      - An output-only slot codes the symbol in hand when no context waits,
        and a hidden-only slot starts the array from idle. A sustained run
        takes neither.
-     - ``test=single_subtree`` (planned), TLAST within 160n + 600 cycles,
-       and ``test=workload`` (planned), 160 cycles a symbol
+     - ``test=latency``, TLAST within 160n + 600 cycles (270 cycles for one
+       byte), and ``test=workload``, 160 cycles a symbol
    * - 2
      - Pass 3 of symbol k-1 leaves logits 224 to 255 in groups 2 and 3, which
        drain while those groups are gated for the hidden layer. Chain 1 stops
@@ -36,8 +37,9 @@ planned until it passes.
      - serious
      - Each drain chain has its own clock gate, open while it holds data.
        Group gating follows the data through the lane pipeline.
-     - ``test=allsyms`` (planned), every symbol value 0 to 255, with the
-       bench's check that every logit reaches the probability unit once per
+     - ``test=allsyms``, every symbol value 0 to 255 coded bit-exact, which
+       needs every logit of every pass. The bench sees only the ports, so it
+       does not count logits at the probability unit
        symbol
    * - 3
      - At the start of slot k+1, symbol k, symbol k+1 and the context of k+2
@@ -46,7 +48,7 @@ planned until it passes.
      - serious
      - The hidden layer pops the context FIFO once it has read the entry. The
        symbol and its TLAST go into a separate four-entry symbol queue.
-     - ``test=workload`` (planned), subtrees back to back, with a watchdog
+     - ``test=workload``, 31 subtrees back to back, with a watchdog
    * - 4
      - The output register holds a beat with TVALID high. If TREADY only
        reaches a register, the next output is chosen without it, and a beat
@@ -55,7 +57,8 @@ planned until it passes.
      - Each ready input drives the load enables of its own output slice at
        the edge, the one exception to registered ports.
        ``m_axis_code_tready`` has 340 ps to reach 74 enables.
-     - ``test=backpressure`` and ``test=axi_random`` (planned)
+     - ``test=backpressure`` (random TREADY, then one that toggles every
+       cycle) and ``test=axil_random``
    * - 5
      - After an odd number of row commits, an AXI reset alone clears the
        request toggle while the core's copy is 1, so the core writes zeros
@@ -64,17 +67,20 @@ planned until it passes.
      - serious
      - Each domain reads the other's registered reset, and both ends of every
        handshake clear while either reset is asserted. An access pending when
-       the core enters reset completes with SLVERR.
-     - ``test=resets`` (planned), each reset alone in each state of each
-       handshake, and an access in the first cycle after each reset
+       the core enters reset completes with SLVERR, or with OKAY if its row
+       was written on that edge.
+     - ``test=core_reset``, ``test=axil_reset`` and ``test=both_resets``,
+       each reset swept over the table-commit handshake, and an access in the
+       first cycle after each reset
    * - 6
      - At power-up the coder's gate enable is unknown, so its registers see no
        edge during reset and ``m_axis_code_tvalid`` stays unknown.
      - serious
      - Every gate is open while its domain is in reset. The minimum reset
        lengths cover the reset pipeline and the gate latch.
-     - four-state reset simulation (planned), and ``test=resets`` (planned)
-       at the minimum lengths from a random start state
+     - the four-state reset simulation (``make reset_sim``) on the RTL and the
+       netlist, and the reset runs at the minimum lengths from random start
+       states (gate simulation in the sign-off run)
    * - 7
      - With the upper SRAM of each weight stack mirrored, weights 0 and 2 and
        weights 1 and 3 put their read data at the same heights. Each lane
@@ -95,7 +101,7 @@ planned until it passes.
      - minor
      - No logic change. The DMA channel must be reset with the core, as the
        integration notes state.
-     - ``test=resets`` (planned), core reset in mid-traffic, then the next
+     - ``test=core_reset``, core reset in mid-traffic, then the next
        subtree's code complete and correct
    * - 10
      - The sign-off run handles about 110,000 synthesized cells in one level,
@@ -115,8 +121,8 @@ planned until it passes.
      - A core reset also clears ENABLE, and no node beat is accepted until
        software enables again. The node source must restart at a subtree
        root, as the integration notes state.
-     - ``test=resets`` (planned), ENABLE reads 0 and TREADY stays 0 after a
-       core reset until software enables
+     - ``test=core_reset``, ENABLE reads 0 and TREADY stays 0 after a core
+       reset until software enables
    * - 12
      - An AXI reset alone during a long subtree, then new shifts and ENABLE
        written while it is still being coded. If the copy loads on enable, the
@@ -126,8 +132,8 @@ planned until it passes.
      - The copy is loaded only when the core is stopped and idle. An ENABLE
        written during a stop is held until then, and no new subtree is
        accepted meanwhile.
-     - ``test=writes_running`` (planned), SHIFTS and ENABLE written during a
-       subtree and during a stop
+     - ``test=busy_writes``, SHIFTS and ENABLE written during a subtree and
+       during a stop
    * - 13
      - ``axil_clk`` arrives 40 ps after ``clk`` at the ports. With both edges
        at 0 ps and 8 ps hold uncertainty in block timing, a path between the
@@ -146,8 +152,8 @@ planned until it passes.
      - BIAS_SHIFT (0 to 15) shifts the INT16 bias left before the addition,
        in the registers and the model. The memory and its reads are
        unchanged.
-     - ``test=workload`` and ``test=allsyms`` (planned), with BIAS_SHIFT not
-       0
+     - ``test=workload`` (BIAS_SHIFT 5) and ``test=corner_cases`` (the bias
+       case, BIAS_SHIFT 6, and the saturate case, 15)
    * - 15
      - At the end of slot k the symbol queue holds k to k+3. An array that
        waits on a full queue starts slot k+1 only after k has drained, so each
@@ -155,7 +161,7 @@ planned until it passes.
      - serious
      - The array never waits on the symbol queue. The context unit waits for
        space in both the context FIFO and the symbol queue.
-     - ``test=workload`` (planned), 160 cycles a symbol
+     - ``test=workload``, 160 cycles a symbol
    * - 16
      - A chain of one-child nodes nine levels deep gives the ninth byte depth
        8. A 3-bit depth wraps to 0 where a decoder would saturate at 7, and
@@ -163,5 +169,4 @@ planned until it passes.
      - serious
      - Depth saturates at 7 in the specification, the model and the node
        queue manager.
-     - ``test=single_subtree`` (planned), with a subtree deeper than eight
-       levels
+     - ``test=latency``, with a subtree of twelve levels

@@ -85,3 +85,9 @@ sources.VSS = [
     ["M9", 246.16, 103.0], ["M9", 246.16, 108.0], ["M9", 246.16, 113.0],
     ["M9", 246.16, 153.0], ["M9", 246.16, 158.0], ["M9", 246.16, 163.0],
 ]
+
+# Address bits 1:0 of the AXI4-Lite port
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every access is a whole 32-bit word, so the register block ignores address bits 1:0 as the interface specification states"
