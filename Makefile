@@ -20,6 +20,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/queries.tcl
 
 .PHONY: all synth floorplan macros pins grid scan_swap slices global_place scan_stitch place check_floorplan early FORCE
+.PHONY: repair_place cts global_route route gds picture layout
 all: place
 
 # Content stamps
@@ -120,6 +121,60 @@ $(RESULTS)/placed.def: $(RESULTS)/placed.odb
 # Constraints and taps of the placed design, ahead of routing
 early: $(RESULTS)/placed.def
 	signoff run signoff/gec.toml --early $(RESULTS)/placed.def $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+
+# Placement repair and clock trees
+FLOW_TIMING := flow/corners.tcl flow/summary.tcl $(LAYOUT_HOOK)
+
+$(STAMPS)/repair_place: $(RESULTS)/placed.odb FORCE
+	$(call stamp,$(RESULTS)/placed.odb flow/repair_place.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(SDC_FILE))
+$(RESULTS)/repair_place.odb: $(STAMPS)/repair_place
+	$(call layout_stage,repair_place)
+repair_place: $(RESULTS)/repair_place.odb
+
+$(STAMPS)/cts: $(RESULTS)/repair_place.odb FORCE
+	$(call stamp,$(RESULTS)/repair_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(SDC_FILE))
+$(RESULTS)/cts.odb: $(STAMPS)/cts
+	$(call layout_stage,cts)
+cts: $(RESULTS)/cts.odb
+
+# Routing, fill and the final views
+$(STAMPS)/global_route: $(RESULTS)/cts.odb FORCE
+	$(call stamp,$(RESULTS)/cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(SDC_FILE))
+$(RESULTS)/global_route.odb: $(STAMPS)/global_route
+	$(call layout_stage,global_route)
+global_route: $(RESULTS)/global_route.odb
+
+$(STAMPS)/route: $(RESULTS)/global_route.odb FORCE
+	$(call stamp,$(RESULTS)/global_route.odb flow/route.tcl flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(SDC_FILE))
+$(RESULTS)/final.odb: $(STAMPS)/route
+	$(call layout_stage,route)
+route: $(RESULTS)/final.odb
+
+$(RESULTS)/final.def $(RESULTS)/final.v: $(RESULTS)/final.odb
+
+# GDS merge with the open layout viewer, from the final DEF
+GDS_RUN = klayout -zz -r flow/merge_gds.py
+$(STAMPS)/gds: $(RESULTS)/final.def FORCE
+	$(call stamp,$(RESULTS)/final.def flow/merge_gds.py)
+$(RESULTS)/final.gds: $(STAMPS)/gds
+	@mkdir -p $(LOGS)
+	@echo "== gds"
+	$(GDS_RUN) -rd platform=$(PLATFORM_DIR) -rd results=$(RESULTS) -rd design=gec 2>&1 | tee $(LOGS)/gds.log
+gds: $(RESULTS)/final.gds
+
+# Picture of the routed block for the documents, drawn by OpenROAD
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+$(STAMPS)/picture: $(RESULTS)/final.def FORCE
+	$(call stamp,$(RESULTS)/final.def flow/picture.tcl flow/settings.tcl)
+$(RESULTS)/layout.png: $(STAMPS)/picture
+	@mkdir -p $(LOGS)
+	@echo "== picture"
+	$(IMAGE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+doc/layout.png: $(RESULTS)/layout.png
+	cp $< $@
+picture: doc/layout.png
+
+layout: route gds picture
 
 # Short checks
 # NETLIST and DATABASE name the last stage of the flow. Give them on the

@@ -70,3 +70,46 @@ set lanes_per_group 16
 # Densities from 0.50 to 0.80 moved the worst slack after placement by over
 # 100 ps with no trend, so the stock value stays.
 set place_density 0.60
+
+# Corners: setup is repaired at the slow one, hold at both
+set corners {ss SS ff FF}
+
+# Options that only some tools take, added by the tool hook
+set clock_tree_options {}
+set setup_repair_options {}
+
+# Setup margins (ps), at placement and the clock tree, then on routed wires
+set place_setup_margin 10
+set route_setup_margin 5
+
+# Clock tree
+# Large buffers keep the core tree about 240 ps deep at the slow corner, where
+# the stock choice gave 320 ps. Clock wires are estimated as M5, the layer
+# that the tree is mostly routed on. The skew bound (ps) keeps every register
+# well within 36 ps, 5% of the period, of the mean clock arrival.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_late 12
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_stages 16
+set clock_trim_buffers {}
+foreach vt {L R} {
+    foreach size {2 3 4 5 6f 8} {
+        lappend clock_trim_buffers BUFx${size}_ASAP7_75t_$vt
+    }
+}
+
+# Hold margin (ps), for what routing and extraction take from hold slack
+set hold_margin 10
+
+# Fill, in each Vt, since a filler must match the implant of its neighbours
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Picture of the routed block, in pixels across
+set picture_width 640

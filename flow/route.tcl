@@ -1,0 +1,72 @@
+# Detailed routing and fill
+
+source flow/settings.tcl
+source flow/summary.tcl
+source flow/clock_report.tcl
+read_db $results/global_route.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route along the global routes
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# Time each corner on its own reading of the extracted wires
+proc read_extraction {spef} {
+    global platform corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner [dict keys $corners] {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Repair on the extracted wires, and route the changed nets again
+# The estimates put long nets, such as those from the scan inputs, on slower
+# layers than the router does, so hold slack falls by up to 10 ps here.
+read_extraction $results/route_repair.spef
+report_wns
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_options
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set drc_count 0
+if {[file exists $reports/route_drc.rpt]} {
+    set file [open $reports/route_drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+}
+puts "route: $drc_count violations left by the router"
+
+# Check antennas
+# The ASAP7 technology LEF states no antenna rules, so nothing can fail here.
+check_antennas -report_file $reports/antenna.rpt
+
+# Fill the rows and connect the new supply pins
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Write the final design before extraction, which drops the router's patches
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $results/final.v
+
+# Report on the extracted wires
+read_extraction $results/final.spef
+report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $reports/route_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/route_hold.rpt
+unset_case_analysis [get_ports $scan_enable_port]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+set_case_analysis 0 [get_ports $scan_enable_port]
+write_clock_report route
+write_summary route 0 $drc_count
