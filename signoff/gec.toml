@@ -46,44 +46,54 @@ stage = "layout"
 reason = "the layout swaps every flop for its scan twin after the floorplan and stitches 16 chains by place after global placement, so the synthesized netlist has no scan path and its scan outputs are tied low"
 
 # Supply feed from the chip's bumps onto the M9 straps, which are the block's
-# supply pins: 16 um pads, each rail's pads 50 um apart in both directions and
-# staggered against the other rail's by 25 um, three points on each strap of
-# the pad's rail that lies under it. The points follow the outline and the
-# mesh pitch, and must be placed again if either changes.
+# supply pins. The bumps stand on a 25 um grid centred on the die, each rail's
+# 50 um apart in both directions and staggered against the other rail's, with
+# 16 um pads. Each pad feeds three points on every strap of its rail that lies
+# under it. The points follow the outline and the mesh pitch, and must be
+# placed again if either changes.
 [power]
 sources.VDD = [
-    ["M9", 30.16, 28.0], ["M9", 30.16, 33.0], ["M9", 30.16, 38.0],
-    ["M9", 30.16, 78.0], ["M9", 30.16, 83.0], ["M9", 30.16, 88.0],
-    ["M9", 30.16, 128.0], ["M9", 30.16, 133.0], ["M9", 30.16, 138.0],
-    ["M9", 78.16, 28.0], ["M9", 78.16, 33.0], ["M9", 78.16, 38.0],
-    ["M9", 78.16, 78.0], ["M9", 78.16, 83.0], ["M9", 78.16, 88.0],
-    ["M9", 78.16, 128.0], ["M9", 78.16, 133.0], ["M9", 78.16, 138.0],
-    ["M9", 126.16, 28.0], ["M9", 126.16, 33.0], ["M9", 126.16, 38.0],
-    ["M9", 126.16, 78.0], ["M9", 126.16, 83.0], ["M9", 126.16, 88.0],
-    ["M9", 126.16, 128.0], ["M9", 126.16, 133.0], ["M9", 126.16, 138.0],
-    ["M9", 174.16, 28.0], ["M9", 174.16, 33.0], ["M9", 174.16, 38.0],
-    ["M9", 174.16, 78.0], ["M9", 174.16, 83.0], ["M9", 174.16, 88.0],
-    ["M9", 174.16, 128.0], ["M9", 174.16, 133.0], ["M9", 174.16, 138.0],
-    ["M9", 222.16, 28.0], ["M9", 222.16, 33.0], ["M9", 222.16, 38.0],
-    ["M9", 222.16, 78.0], ["M9", 222.16, 83.0], ["M9", 222.16, 88.0],
-    ["M9", 222.16, 128.0], ["M9", 222.16, 133.0], ["M9", 222.16, 138.0],
+    ["M9", 14.16, 11.4], ["M9", 14.16, 16.4], ["M9", 14.16, 21.4],
+    ["M9", 14.16, 61.4], ["M9", 14.16, 66.4], ["M9", 14.16, 71.4],
+    ["M9", 14.16, 111.4], ["M9", 14.16, 116.4], ["M9", 14.16, 121.4],
+    ["M9", 14.16, 161.4], ["M9", 14.16, 166.4], ["M9", 14.16, 171.4],
+    ["M9", 62.16, 11.4], ["M9", 62.16, 16.4], ["M9", 62.16, 21.4],
+    ["M9", 62.16, 61.4], ["M9", 62.16, 66.4], ["M9", 62.16, 71.4],
+    ["M9", 62.16, 111.4], ["M9", 62.16, 116.4], ["M9", 62.16, 121.4],
+    ["M9", 62.16, 161.4], ["M9", 62.16, 166.4], ["M9", 62.16, 171.4],
+    ["M9", 110.16, 11.4], ["M9", 110.16, 16.4], ["M9", 110.16, 21.4],
+    ["M9", 110.16, 61.4], ["M9", 110.16, 66.4], ["M9", 110.16, 71.4],
+    ["M9", 110.16, 111.4], ["M9", 110.16, 116.4], ["M9", 110.16, 121.4],
+    ["M9", 110.16, 161.4], ["M9", 110.16, 166.4], ["M9", 110.16, 171.4],
+    ["M9", 158.16, 11.4], ["M9", 158.16, 16.4], ["M9", 158.16, 21.4],
+    ["M9", 158.16, 61.4], ["M9", 158.16, 66.4], ["M9", 158.16, 71.4],
+    ["M9", 158.16, 111.4], ["M9", 158.16, 116.4], ["M9", 158.16, 121.4],
+    ["M9", 158.16, 161.4], ["M9", 158.16, 166.4], ["M9", 158.16, 171.4],
+    ["M9", 206.16, 11.4], ["M9", 206.16, 16.4], ["M9", 206.16, 21.4],
+    ["M9", 206.16, 61.4], ["M9", 206.16, 66.4], ["M9", 206.16, 71.4],
+    ["M9", 206.16, 111.4], ["M9", 206.16, 116.4], ["M9", 206.16, 121.4],
+    ["M9", 206.16, 161.4], ["M9", 206.16, 166.4], ["M9", 206.16, 171.4],
+    ["M9", 254.16, 11.4], ["M9", 254.16, 16.4], ["M9", 254.16, 21.4],
+    ["M9", 254.16, 61.4], ["M9", 254.16, 66.4], ["M9", 254.16, 71.4],
+    ["M9", 254.16, 111.4], ["M9", 254.16, 116.4], ["M9", 254.16, 121.4],
+    ["M9", 254.16, 161.4], ["M9", 254.16, 166.4], ["M9", 254.16, 171.4],
 ]
 sources.VSS = [
-    ["M9", 54.16, 53.0], ["M9", 54.16, 58.0], ["M9", 54.16, 63.0],
-    ["M9", 54.16, 103.0], ["M9", 54.16, 108.0], ["M9", 54.16, 113.0],
-    ["M9", 54.16, 153.0], ["M9", 54.16, 158.0], ["M9", 54.16, 163.0],
-    ["M9", 102.16, 53.0], ["M9", 102.16, 58.0], ["M9", 102.16, 63.0],
-    ["M9", 102.16, 103.0], ["M9", 102.16, 108.0], ["M9", 102.16, 113.0],
-    ["M9", 102.16, 153.0], ["M9", 102.16, 158.0], ["M9", 102.16, 163.0],
-    ["M9", 150.16, 53.0], ["M9", 150.16, 58.0], ["M9", 150.16, 63.0],
-    ["M9", 150.16, 103.0], ["M9", 150.16, 108.0], ["M9", 150.16, 113.0],
-    ["M9", 150.16, 153.0], ["M9", 150.16, 158.0], ["M9", 150.16, 163.0],
-    ["M9", 198.16, 53.0], ["M9", 198.16, 58.0], ["M9", 198.16, 63.0],
-    ["M9", 198.16, 103.0], ["M9", 198.16, 108.0], ["M9", 198.16, 113.0],
-    ["M9", 198.16, 153.0], ["M9", 198.16, 158.0], ["M9", 198.16, 163.0],
-    ["M9", 246.16, 53.0], ["M9", 246.16, 58.0], ["M9", 246.16, 63.0],
-    ["M9", 246.16, 103.0], ["M9", 246.16, 108.0], ["M9", 246.16, 113.0],
-    ["M9", 246.16, 153.0], ["M9", 246.16, 158.0], ["M9", 246.16, 163.0],
+    ["M9", 38.16, 36.4], ["M9", 38.16, 41.4], ["M9", 38.16, 46.4],
+    ["M9", 38.16, 86.4], ["M9", 38.16, 91.4], ["M9", 38.16, 96.4],
+    ["M9", 38.16, 136.4], ["M9", 38.16, 141.4], ["M9", 38.16, 146.4],
+    ["M9", 86.16, 36.4], ["M9", 86.16, 41.4], ["M9", 86.16, 46.4],
+    ["M9", 86.16, 86.4], ["M9", 86.16, 91.4], ["M9", 86.16, 96.4],
+    ["M9", 86.16, 136.4], ["M9", 86.16, 141.4], ["M9", 86.16, 146.4],
+    ["M9", 134.16, 36.4], ["M9", 134.16, 41.4], ["M9", 134.16, 46.4],
+    ["M9", 134.16, 86.4], ["M9", 134.16, 91.4], ["M9", 134.16, 96.4],
+    ["M9", 134.16, 136.4], ["M9", 134.16, 141.4], ["M9", 134.16, 146.4],
+    ["M9", 182.16, 36.4], ["M9", 182.16, 41.4], ["M9", 182.16, 46.4],
+    ["M9", 182.16, 86.4], ["M9", 182.16, 91.4], ["M9", 182.16, 96.4],
+    ["M9", 182.16, 136.4], ["M9", 182.16, 141.4], ["M9", 182.16, 146.4],
+    ["M9", 230.16, 36.4], ["M9", 230.16, 41.4], ["M9", 230.16, 46.4],
+    ["M9", 230.16, 86.4], ["M9", 230.16, 91.4], ["M9", 230.16, 96.4],
+    ["M9", 230.16, 136.4], ["M9", 230.16, 141.4], ["M9", 230.16, 146.4],
 ]
 
 # Address bits 1:0 of the AXI4-Lite port
