@@ -179,8 +179,8 @@ layout: route gds picture
 # Short checks
 # NETLIST and DATABASE name the last stage of the flow. Give them on the
 # command line to check another stage.
-NETLIST ?= $(RESULTS)/placed.v
-DATABASE ?= $(RESULTS)/placed.odb
+NETLIST ?= $(RESULTS)/final.v
+DATABASE ?= $(RESULTS)/final.odb
 CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
 CHECKS := $(RESULTS)/checks
 SIM_MODELS := $(CHECKS)/models
@@ -254,3 +254,30 @@ checks:
 	    exit 1; \
 	fi; \
 	echo "checks: all passed"
+
+# Model self-test and the cases against the model
+.PHONY: model ci signoff
+model:
+	python3 model/gec_model.py --self-test --check
+
+# Continuous integration: the function checks, the flow at full size to GDS,
+# the early constraint check, the layout checks of the sign-off command, and
+# the short checks of the routed netlist. A miss that signoff/pending lists
+# leaves the verdict open and the run passing.
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants,size,structure,placement,macros,grid,routing,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions
+ci:
+	@echo "== ci: model"
+	$(MAKE) --no-print-directory model
+	@echo "== ci: layout"
+	$(MAKE) --no-print-directory layout
+	@echo "== ci: early"
+	$(MAKE) --no-print-directory early SIGNOFF_OUT=$(BUILD)/signoff/early
+	@echo "== ci: sign-off checks"
+	signoff run signoff/gec.toml -D build=$(BUILD) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
+	@echo "== ci: short checks"
+	$(MAKE) --no-print-directory checks
+	@echo "ci: all passed"
+
+# Whole sign-off run of the routed block, outside CI
+signoff: layout
+	signoff run signoff/gec.toml -D build=$(BUILD) --out $(BUILD)/signoff/gec
