@@ -1,0 +1,70 @@
+====
+Runs
+====
+
+One row for each run that decided something. Times are at SS unless
+marked, from the flow's extracted timing or the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS SS / FF (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 001
+     - working tree before cd5e8a0
+     - synthesis
+     - 0 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 50,341
+     - 30,062 with macros
+   * - 002
+     - working tree before 9a41294
+     - placement, no repair
+     - -107.5
+     - -3,037
+     - 13.3 / 
+     - 
+     - 
+     - 53,982
+     - 7,728 cells
+   * - 003
+     - working tree before 9059196
+     - route, GDS, whole sign-off
+     - +6.0
+     - 0
+     - 31.3 / 13.3
+     - 0
+     - 0 router, 143 deck
+     - 58,532
+     - 9,597 cells
+   * - 004
+     - working tree before 9059196
+     - whole sign-off
+     - +14.0
+     - 0
+     - 31.1 / 13.1
+     - 0
+     - 0 router, 185 deck
+     - 58,532
+     - 9,597 cells
+   * - 005
+     - commit 0114bdb
+     - CI: route, GDS, 19 sign-off checks
+     - +14.0
+     - 0
+     - 31.1 / 13.1
+     - 0
+     - 0 router
+     - 58,532
+     - 9,597 cells
