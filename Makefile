@@ -11,6 +11,7 @@ REPORTS := $(RESULTS)/reports
 LOGS := $(RESULTS)/logs
 STAMPS := $(RESULTS)/stamps
 
+FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)

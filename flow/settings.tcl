@@ -59,8 +59,19 @@ set min_row_width 3.0
 set rail_width 0.018
 set strap_m5 {0.12 0.072 5.4}
 set strap_m6 {0.288 0.096 5.4}
+
+# M7 straps come at the mesh pitch, so that both rails cross every SRAM, the
+# 8.36 um bias SRAM included.
+set strap_m7 {0.544 3.456 8.0}
+
+# The mesh pitch is 8 um rather than 16 because the east column is fed from
+# VSS bumps 36 um away, across the M8 straps alone.
 set mesh_width 1.6
-set mesh_pitch 16.0
+set mesh_pitch 8.0
+
+# Each SRAM carries its whole current on its M4 pins, so its M5 straps are
+# wider and twice as dense as the core's, with more cuts to M4 and to M6.
+set sram_strap_m5 {0.216 0.072 2.7}
 
 # MAC lane slices
 set lane_count 64
