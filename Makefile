@@ -279,6 +279,7 @@ ci:
 	$(MAKE) --no-print-directory checks
 	@echo "ci: all passed"
 
-# Whole sign-off run of the routed block, outside CI
+# Whole sign-off run of the routed block and the short checks, outside CI
 signoff: layout
 	signoff run signoff/gec.toml -D build=$(BUILD) --out $(BUILD)/signoff/gec
+	$(MAKE) --no-print-directory checks

@@ -665,10 +665,9 @@ or MX add a flip top to bottom (mirrored in y).
        channel between them.
    * - context
      - 60 to 145
-     - Parent (MY) over grandparent (R180) face east, and sibling (R0) over
-       octant-depth (MX) face west, with the adders in the 18.5 um channel
-       between. The four read-data bands meet around y = 84 um (parent 84 to
-       121, grandparent 47 to 84, sibling 84 to 121, octant-depth 72 to 84).
+     - Parent over grandparent face east (MY), and sibling over octant-depth
+       face west (R0), with the adders in the channel between the two
+       stacks.
    * - MAC
      - 150 to 250
      - Weight 0 (R180) over weight 1 (MY) face east, and weight 2 (R0) over
@@ -709,39 +708,44 @@ Pins
      - Layer
      - Pins
    * - west
-     - M6
-     - ``s_axis_node_*`` at the height of the input registers (M6 crosses
-       node list 0, which blocks M1 to M4)
+     - M4
+     - ``s_axis_node_*``, above node list 0, whose obstruction covers M1 to
+       M4 along the rest of the edge
    * - east
-     - M6
-     - ``m_axis_code_*``, level with the output register slice
+     - M4
+     - ``m_axis_code_*``, clear of the bias SRAM
    * - north
      - M5
      - ``s_axil_*`` over the context and MAC columns, ``clk``, ``axil_clk``
        and ``rst_n`` near the middle, ``scan_*``
 
-Signals use M1 to M7 and power uses M8 and M9, with straps on M5 and M6 as
-described below.
+Signals use M2 to M7 and power uses M8 and M9, with straps on M5, M6 and M7
+as described below.
 
 Power grid
 ==========
 
-The grid has four levels.
+The grid has five levels.
 
 * Rails on M1 and M2 along the 0.27 um cell rows.
 * Straps on M5 (vertical) and M6 (horizontal) at a 5.4 um pitch over the
   standard cells.
-* Over each SRAM, M5 straps joined to the macro's M4 supply pins, with a 2 um
-  keep-out around the macro.
-* A mesh on M8 (horizontal) and M9 (vertical). The M9 straps are the block's
-  supply pins (VDD and VSS).
+* Straps on M7 (0.544 um) at an 8 um pitch, which join the M6 straps to the
+  mesh. The mesh cannot drop straight onto M5, because the M6 straps block
+  the via stacks of one rail.
+* Over each SRAM, M5 straps (0.216 um at a 2.7 um pitch) joined to the
+  macro's M4 supply pins and to M6 above, with a 2 um keep-out around the
+  macro. At the 8 um pitch both rails' M7 straps cross every SRAM, the
+  8.36 um wide bias SRAM included.
+* A mesh on M8 (horizontal) and M9 (vertical), 1.6 um wide at an 8 um pitch.
+  The M9 straps are the block's supply pins (VDD and VSS).
 
 The static drop must stay at or below 3% per rail. The specification gives the
 SRAM power for the analysis: 5 mW per active 256x256 or 2048x39 macro and
 3 mW per smaller one. With all eleven active that is 43 mW (five at 5 mW, six
 at 3 mW), an estimate. The standard-cell power comes from the activity of the
-workload run. The M8 and M9 pitch is set in the power grid script, and it is
-the first setting to change if the drop is too high.
+workload run. The analysis feeds each rail at the points where the chip's
+bumps (16 um pads, each rail's 50 um apart) sit on the M9 straps.
 
 Budgets
 =======

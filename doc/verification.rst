@@ -1,6 +1,6 @@
-=======================
+======================
 gec verification notes
-=======================
+======================
 
 The block is verified at its ports by one self-checking testbench
 (``tb/gec_tb.sv``), written from *gec interface* and *gec specification*
@@ -50,13 +50,14 @@ Bench runs
 Known weaknesses
 ================
 
-* Four mutants survive (run 005). Two hold a clock gate's enable at 1, which
-  changes only power. One drops the input and node-queue idle terms from the
-  stop condition. Its window is a few cycles after the last beat of a
-  subtree, shorter than one AXI4-Lite write, and no bench run reaches it.
-  One inverts the decrement of the symbol queue's occupancy count, whose full
-  state the schedule never reaches, because the probability unit pops a
-  symbol when its first logit arrives.
+* Three mutants survive (run 008). Two hold a clock gate's enable at 1,
+  which changes only power. One inverts the decrement of the symbol queue's
+  occupancy count, whose full state the schedule never reaches, because the
+  probability unit pops a symbol when its first logit arrives. A fourth,
+  which dropped the input and node-queue idle terms from the stop condition,
+  survived runs 005 and 007 and is now caught by ``test=latency``, which clears ENABLE
+  at 33 offsets around the acceptance of a subtree's only beat and checks on
+  every STATUS read that RUNNING = 0 implies IDLE = 1.
 * The testbench sees only the ports. That every logit reaches the probability
   unit once per symbol is shown by bit-exact codes over all symbol values, not
   by a count inside the block.

@@ -1,6 +1,6 @@
-=========================
+========================
 Run 001: trial synthesis
-=========================
+========================
 
 The first synthesis of the whole RTL at full size (L = 64, all eleven
 SRAMs) gave 50,341 cells, 12,270 of them registers, and 30,062 um2 of area

@@ -1,6 +1,6 @@
-====================================
+=====================================
 Run 002: first placement at full size
-====================================
+=====================================
 
 The first full-size flow run reached a legalized, scan-stitched placement
 with 53,982 cells (50,904 synthesized, 12,214 registers) in a core of

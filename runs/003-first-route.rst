@@ -1,6 +1,6 @@
-=====================================
+========================================
 Run 003: first routed block and sign-off
-=====================================
+========================================
 
 The flow from RTL to GDS ran in about 80 s. The routed block had no global
 routing overflow and no router DRC violation. The first whole sign-off run

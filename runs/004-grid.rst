@@ -19,3 +19,5 @@ and the stacks' tall M6 and M7 pads broke the M6 width and V7 enclosure
 rules. A trial with M7 straps joined to M6 below and M8 above cleared the
 DRC markers and brought VDD to 1.81%, but left VSS at 4.15% at the bias SRAM
 on the east edge, whose ground is joined to the mesh too weakly.
+
+The fix is run 006.

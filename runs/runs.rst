@@ -68,3 +68,33 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 58,532
      - 9,597 cells
+   * - 006
+     - working tree before e0a4ecf
+     - route, ir, drc, slack checks
+     - +22.6
+     - 0
+     - 31.4 / 11.9
+     - 0
+     - 0 router, 0 deck (sampled)
+     - 59,268
+     - 9,660 cells
+   * - 007
+     - commit e0a4ecf
+     - whole sign-off, SIGNOFF PASS
+     - +22.6
+     - 0
+     - 31.0 / 11.9
+     - 0
+     - 0 router, 0 deck (sampled)
+     - 59,268
+     - 9,660 cells
+   * - 008
+     - e0a4ecf with the new testbench
+     - bench and mutants only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
