@@ -564,6 +564,8 @@ module gec_tb;
         response = s_axil_rresp;
         if (response == SLVERR && data !== 32'h0)
           report_error($sformatf("read of %h: SLVERR with data %h, not 0", address, data));
+        if (address == STATUS_ADDRESS && response == OKAY && data[0] === 1'b0 && data[1] !== 1'b1)
+          report_error($sformatf("STATUS %h: RUNNING is 0 while IDLE is 0", data));
         return;
       end
 
@@ -1333,11 +1335,85 @@ module gec_tb;
       report_error($sformatf("%s: TLAST after %0d cycles, over the bound of %0d", what, latency, bound));
   endtask
 
+  // Clear ENABLE near the acceptance of a one-byte subtree sent from idle, and stop as software does.
+  // The CTRL write starts on an axil_clk edge and the beat is timed against it, because the write
+  // itself only moves in whole axil_clk cycles.
+  task automatic stop_at_acceptance(input int subtree, input int offset, input int lag, input logic [31:0] other);
+    localparam int LEAD = 24;
+    localparam logic [15:0] STAGED = 16'h2000;
+    logic [31:0] status = 32'h0;
+    logic [1:0] response;
+    bit aborted;
+    bit accepted;
+    longint issued;
+    int started = subtrees_started;
+    int closed = closed_packets;
+    string what = $sformatf("ENABLE cleared at offset %0d", offset);
+    wait_status(RUNNING | IDLE, RUNNING | IDLE, 400, {what, ": running and idle"});
+    repeat (40) @(posedge clk);
+
+    // Send the subtree and clear ENABLE
+    @(posedge axil_clk);
+    issued = cycle + LEAD;
+    fork
+      begin
+        repeat (LEAD) @(posedge clk);
+        write_check(CTRL_ADDRESS, 32'h0, 4'hF, OKAY, {what, ": disable"});
+      end
+      begin
+        repeat (LEAD + lag + offset - 2) @(posedge clk);
+        send(subtree, 1);
+      end
+    join
+
+    // Refuse a table write while the packet is open
+    if (subtrees_started != started && expected_packets.size() != 0) begin
+      axil_write(STAGED, table_data(STAGED), 4'hF, response, aborted);
+      if (!aborted && expected_packets.size() != 0 && response !== SLVERR)
+        report_error($sformatf("%s: table write answered %b with the packet of subtree %0d still open",
+                               what, response, subtree));
+    end
+
+    // Poll until stopped, by which time an accepted subtree must have left in full
+    for (int poll = 0; poll <= 400; poll++) begin
+      axil_read(STATUS_ADDRESS, status, response, aborted);
+      if (!aborted && response == OKAY && status[0] == 1'b0)
+        break;
+      if (poll == 400)
+        report_error($sformatf("%s: STATUS stayed %h, the core did not stop", what, status));
+      repeat (8) @(posedge axil_clk);
+    end
+    accepted = subtrees_started != started;
+    if (accepted && expected_packets.size() != 0)
+      report_error($sformatf("%s: STATUS %h reads stopped while the packet of subtree %0d is open",
+                             what, status, subtree));
+
+    // Restart at once with other SHIFTS, which an accepted subtree must not see
+    if (accepted) begin
+      write_check(SHIFTS_ADDRESS, other, 4'hF, OKAY, {what, ": other SHIFTS"});
+      enable_encoder({what, ": restart with other SHIFTS"});
+      disable_encoder({what, ": stop again"});
+      write_check(SHIFTS_ADDRESS, shifts_value, 4'hF, OKAY, {what, ": SHIFTS restored"});
+    end
+    enable_encoder({what, ": enable"});
+    wait_drained(what);
+    if (closed_packets != closed + 1)
+      report_error($sformatf("%s: %0d packets closed, expected 1", what, closed_packets - closed));
+    if (accepted)
+      progress($sformatf("%s: beat accepted %0d cycles after the expected stop", what,
+                         first_accept_cycle[subtree] - issued - lag));
+    else
+      progress($sformatf("%s: beat held until the restart", what));
+  endtask
+
   task automatic run_latency();
     int gaps [6] = '{1, 23, 97, 170, 420, 1300};
     int single = -1;
     int several = -1;
     int next;
+    int lag = 8;
+    longint issued;
+    logic [31:0] other;
     bring_up("basic", 1'b0);
     enable_encoder("enable");
 
@@ -1377,6 +1453,30 @@ module gec_tb;
     end
     subtree_gap = 0;
     check_counters(case_clean(), 3'b000, "latency");
+
+    // Time the fall of TREADY after ENABLE is cleared on an idle core
+    wait_status(RUNNING | IDLE, RUNNING | IDLE, 400, "idle before timing the stop");
+    @(posedge axil_clk);
+    issued = cycle;
+    fork
+      write_check(CTRL_ADDRESS, 32'h0, 4'hF, OKAY, "disable to time TREADY");
+      begin
+        if (s_axis_node_tready === 1'b1) begin
+          while (s_axis_node_tready === 1'b1 && cycle < issued + 200)
+            @(posedge clk);
+          lag = int'(cycle - issued);
+        end
+      end
+    join
+    progress($sformatf("TREADY falls %0d cycles after the CTRL write starts", lag));
+    wait_status(RUNNING | IDLE, IDLE, 400, "stop after timing TREADY");
+    enable_encoder("enable for the stop sweep");
+
+    // Clear ENABLE at every offset around the acceptance of a one-byte subtree
+    other = (shifts_value ^ 32'h0003_0302) & SHIFTS_MASK;
+    for (int offset = -16; offset <= 16; offset++)
+      stop_at_acceptance(single, offset, lag, other);
+    check_counters(case_clean(), 3'b000, "stop at acceptance");
     disable_encoder("disable");
   endtask
 
