@@ -283,3 +283,25 @@ ci:
 signoff: layout
 	signoff run signoff/gec.toml -D build=$(BUILD) --out $(BUILD)/signoff/gec
 	$(MAKE) --no-print-directory checks
+
+# Hand-off views, outside CI
+# Each corner's timing model and parasitics are written in a session of their
+# own. The SDC goes out as the functional constraints with a note on clocks.
+VIEWS := $(RESULTS)/views
+VIEW_FILES := gec.lef gec_ss.lib gec_ff.lib gec_ss.spef gec_ff.spef gec.v gec.gds gec.sdc
+
+.PHONY: views
+views: $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.gds
+	@mkdir -p $(VIEWS) $(LOGS)
+	@for corner in ss ff; do \
+	    echo "== views $$corner"; \
+	    VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	done
+	cp $(RESULTS)/final.v $(VIEWS)/gec.v
+	cp $(RESULTS)/final.gds $(VIEWS)/gec.gds
+	@{ echo '# Copy of $(SDC_FILE). Set ::clock_tree_built to 1 before reading it to propagate the clocks.'; \
+	   cat $(SDC_FILE); } > $(VIEWS)/gec.sdc
+	@for file in $(VIEW_FILES); do \
+	    test -s $(VIEWS)/$$file || { echo "views: $$file missing or empty"; exit 1; }; \
+	done
+	@echo "views: all written to $(VIEWS)"
