@@ -53,3 +53,6 @@ overflow. Clock skew is 32 ps and port skew 10 ps. Power on the workload is
 121.4 mW at TT, of which 84.3 mW is the SRAMs' estimated power. The DRC deck
 ran on a sample of 107 windows, and the SRAMs' timing and power rest on
 typical-only views and the specification's estimates.
+
+A second DRC run on the same GDS with ``--seed 2`` drew another 107
+windows and also passed (3 of 3 items, no marker beyond a stock block's).

@@ -98,3 +98,13 @@ marked, from the flow's extracted timing or the sign-off command.
      - 
      - 
      - 
+   * - 009
+     - commit 1916c91
+     - CI: route, GDS, 19 sign-off checks, short checks
+     - +22.6
+     - 0
+     - 31.0 / 11.9
+     - 0
+     - 0 router
+     - 59,268
+     - 9,660 cells
