@@ -108,3 +108,13 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 59,268
      - 9,660 cells
+   * - 010
+     - commit 143ffff
+     - CI: route, GDS, 19 sign-off checks, short checks
+     - +22.6
+     - 0
+     - 31.0 / 11.9
+     - 0
+     - 0 router
+     - 59,268
+     - 9,660 cells
