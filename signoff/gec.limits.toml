@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size, twice the estimate of 75,000 placed cells
-cells = 150000
+# planned size, twice the estimate of 60,000 placed cells at L = 64
+# (the first estimate of 75,000 was corrected after the first synthesis)
+cells = 120000
 
 [limits]
 ir_drop_pct = 3
@@ -90,3 +91,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 160
+
+# outline fixed at RTL freeze: 1.5:1 at 66% utilization of the frozen design
+# as routed (about 32,540 um2 of cells, taps and SRAMs in the first full pass),
+# hold repair and clock trees included
+[[goal]]
+figure = "die_area_um2"
+min = 51000
+max = 51400
