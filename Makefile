@@ -21,7 +21,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/queries.tcl
 
 .PHONY: all synth floorplan macros pins grid scan_swap slices global_place scan_stitch place check_floorplan early FORCE
-.PHONY: repair_place cts global_route route gds picture layout
+.PHONY: repair_place cts global_route route gds picture paths layout
 all: place
 
 # Content stamps
@@ -175,7 +175,32 @@ doc/layout.png: $(RESULTS)/layout.png
 	cp $< $@
 picture: doc/layout.png
 
-layout: route gds picture
+# Five worst setup paths at SS and hold paths at FF, each corner in a
+# session of its own, with the floorplan region of both ends
+$(STAMPS)/paths: $(RESULTS)/final.odb FORCE
+	$(call stamp,$(RESULTS)/final.odb $(RESULTS)/final.spef flow/worst_paths.tcl $(FLOW_COMMON) $(SDC_FILE))
+$(REPORTS)/worst_paths.rpt: $(STAMPS)/paths
+	@mkdir -p $(LOGS)
+	@for corner in ss ff; do \
+	    echo "== worst paths $$corner"; \
+	    PATH_CORNER=$$corner $(PNR_RUN) flow/worst_paths.tcl > $(LOGS)/worst_paths_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(REPORTS)/worst_paths_ss.rpt $(REPORTS)/worst_paths_ff.rpt > $@
+paths: $(REPORTS)/worst_paths.rpt
+
+layout: route gds picture paths
+
+# Supply points of the drop analysis, from the outline, the mesh and the bumps
+.PHONY: supply_points supply_check
+supply_points:
+	python3 scripts/supply_points.py --out signoff/gec_supply.toml
+
+# Check the committed points against the settings and the routed straps
+supply_check: $(RESULTS)/final.def
+	@mkdir -p $(RESULTS)/checks
+	python3 scripts/supply_points.py --out $(RESULTS)/checks/gec_supply.toml --check $(RESULTS)/final.def
+	@cmp -s <(grep -v '^#' signoff/gec_supply.toml) <(grep -v '^#' $(RESULTS)/checks/gec_supply.toml) || \
+	    { echo "supply_check: signoff/gec_supply.toml is stale, run make supply_points"; exit 1; }
 
 # Short checks
 # NETLIST and DATABASE name the last stage of the flow. Give them on the
@@ -186,7 +211,7 @@ CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
 CHECKS := $(RESULTS)/checks
 SIM_MODELS := $(CHECKS)/models
 SIM_SRAMS := $(addprefix $(SIM_MODELS)/,fakeram7_2048x39.v fakeram7_256x256.v fakeram7_256x32.v fakeram_256x128.v) tb/models/fakeram7_64x256.v
-CHECK_TARGETS := check_database scan_sim reset_sim equiv
+CHECK_TARGETS := check_database supply_check scan_sim reset_sim equiv
 
 .PHONY: checks check_database scan_sim reset_sim reset_sim_rtl reset_sim_netlist equiv
 

@@ -170,3 +170,16 @@ them.
      - Depth saturates at 7 in the specification, the model and the node
        queue manager.
      - ``test=latency``, with a subtree of twelve levels
+   * - 17
+     - The first routed pass (run 007) signed off at 67.7% utilization in a
+       die of 272.8 x 183.3 um, against the specification's 66%. The core was
+       sized from each netlist's synthesized area and scan growth, which
+       leaves out the clock trees and hold repair, so every synthesis or RTL
+       change also moved the outline.
+     - serious
+     - The outline is fixed at RTL freeze from run 007's routed area (32,515
+       um2 at 66%): a die of 277.452 x 184.950 um, held as constants in the
+       flow settings. The layout check holds the routed database to 66.0%
+       within 0.5 points and the die to 1.5:1 within 0.5%.
+     - the closing sign-off run, with the die area goal, and the layout check
+       on the routed database (seen to fail on run 007's outline)

@@ -9,7 +9,7 @@ gec codes the occupancy bytes of lidar octree subtrees into a range-coded
 byte stream. A small neural network predicts each byte from its place in the
 tree, and a range coder codes the byte with the predicted frequencies. The
 block is one flat ASAP7 hard macro with a 1.375 GHz core clock (727 ps),
-about 75,000 standard cells and eleven SRAM macros. The lidar compression SoC
+about 60,000 placed standard cells and eleven SRAM macros. The lidar compression SoC
 carries two instances, and each serves two 128-beam sensors.
 
 The reference model (Python, ``model/``) defines every result bit for bit, and
@@ -608,13 +608,17 @@ Outline
 -------
 
 The outline is a rectangle at 1.5:1 with the long edge north, at 66%
-utilization counted over macros and standard cells together.
+utilization counted over macros, standard cells and taps together. It was set
+from the first routed pass (run 007), which holds the clock trees and the hold
+repair on the 1,760 SRAM input pins, and it is fixed at RTL freeze as
+constants in the flow settings. The die is the outline that chip integration
+sees in the abstract LEF.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Item
+   * - Item (run 007, routed)
      - Area (um2)
    * - 2 x fakeram7_2048x39, 20.33 x 166.6 um
      - 6,774
@@ -626,22 +630,50 @@ utilization counted over macros and standard cells together.
      - 5,618
    * - 1 x fakeram7_256x32, 8.36 x 42.0 um
      - 351
-   * - macros
-     - 22,680
-   * - about 75,000 cells at 0.125 um2 (estimate)
-     - 9,375
+   * - 59,268 standard cells
+     - 9,660
+   * - taps
+     - 177
+   * - total
+     - 32,515
    * - core at 66%
-     - 48,570
+     - 49,266
 
-At 1.5:1 that is 270 x 180 um, and the outline is set at 271 x 181 um
-(49,050 um2, 65.4% at 75,000 cells). It stays at or below 66% up to about
-77,600 cells. The node lists are 166.6 um tall and must stand upright, because
-their pins are on M4, so the core must be at least 173 um tall with the
-keep-outs above and below. At 1.5:1 and 66% that holds while the standard
-cells take at least 7,000 um2 (about 56,000 cells). Hold repair on the 1,760
-SRAM data and control input pins and the clock tree add cells after placement,
-so 271 x 181 um is an estimate. It is set from the first routed pass at 66%
-and fixed at RTL freeze.
+The core starts 2.16 um (8 rows) in from the die on every side, so a die at
+exactly 1.5:1 needs a core width of 1.5 h + 2.16 um for a core height h. A
+core of 49,266 um2 then gives h = 180.5 um, which is rounded up to 669 rows
+of 0.27 um. The width follows on whole 0.054 um sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Outline
+     - Size (um)
+     - Area (um2)
+   * - die
+     - 277.452 x 184.950 (1.5001:1)
+     - 51,315
+   * - core
+     - 273.132 x 180.630 (5,058 sites, 669 rows)
+     - 49,336
+   * - run 007's content in this core
+     -
+     - 65.9%
+
+Against run 007's core of 268.488 x 179.010 um, the fixed core is 4.644 um
+wider and 1.62 um (6 rows) taller. The added width goes into the gap between
+the weight SRAM stacks, which grows from 66.56 to 71.204 um. There the 512-bit
+weight bus, the broadcast activation, the lanes and the probability unit share
+the densest region of the block (58 to 67% cell density in 10 um bands across
+the gap in run 007, against 12% beside the context adders). The added height
+goes to the strip along the north edge, above the macro stacks, which holds the
+AXI4-Lite registers and the north pins.
+
+The node lists are 166.6 um tall and must stand upright, because their pins are
+on M4, so the core must be at least 173 um tall with the keep-outs above and
+below. The layout's own check holds the routed database to 66.0% within 0.5
+points and the die to 1.5:1 within 0.5%.
 
 Columns
 -------
@@ -664,18 +696,18 @@ or MX add a flip top to bottom (mirrored in y).
        (R0). The input registers and the node queue manager sit in the 14 um
        channel between them.
    * - context
-     - 60 to 145
+     - 59 to 144
      - Parent over grandparent face east (MY), and sibling over octant-depth
        face west (R0), with the adders in the channel between the two
        stacks.
    * - MAC
-     - 150 to 250
+     - 148 to 252
      - Weight 0 (R180) over weight 1 (MY) face east, and weight 2 (R0) over
-       weight 3 (MX) face west. The lane groups fill the 66 um gap between
+       weight 3 (MX) face west. The lane groups fill the 71 um gap between
        the stacks, and the scheduler and broadcast source sit in the short
        gaps between pin bands.
    * - coder
-     - 250 to 271
+     - 252 to 273
      - The bias SRAM faces west (R0) at the drain chains' exit, beside the
        probability unit, the range coder and the output packer at the east
        edge.
@@ -684,8 +716,8 @@ The four weight read-data bands lie at four heights: weight 0 at 131 to
 168 um, weight 1 at 0 to 37 um, weight 2 at 84 to 121 um and weight 3 at 47
 to 84 um. Each lane group therefore spans the whole gap in front of its own
 band. A band of 36.6 um holds 16 lanes, so a lane gets a slice about 2.3 um
-tall and 66 um wide (about 152 um2) for about 70 um2 of logic, which is about
-46% density before buffers.
+tall and 71 um wide (about 163 um2) for about 70 um2 of logic, which is about
+43% density before buffers.
 
 A placement script puts each lane's weight, activation, product, accumulator
 and result registers in the lane's slice, bits in order along the slice, level
@@ -695,7 +727,7 @@ legalization every targeted register must sit at its scripted site.
 Synthesized logic fills in around the slices.
 
 The AXI4-Lite registers sit in the strip north of the context and MAC
-columns, above the macro stacks (168 um), near the SRAMs they write.
+columns, in the 12 um above the macro stacks, near the SRAMs they write.
 
 Pins
 ----
@@ -794,10 +826,12 @@ Budgets
      - about 70 of 160 cycles
      - see Probability unit and range coder
    * - Cells
-     - about 75,000 placed
-     - The specification's ceiling is 150,000. Synthesis settings keep below
-       110,000 synthesized cells, the most that the sign-off run handles in
-       one level on the build machine.
+     - about 60,000 placed
+     - The size follows from the function at L = 64, the top of its range
+       (59,268 placed and routed in run 007). The first estimate of 75,000 was
+       corrected after the first synthesis. The specification's ceiling is
+       120,000. Synthesis settings keep below 110,000 synthesized cells, the
+       most that the sign-off run handles in one level on the build machine.
    * - SLVT
      - at most 25% of cells
      - LVT is the default, and SLVT is used on the lane accumulate and the

@@ -27,9 +27,11 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# Check the outline: 1.5 to 1 with the long edge north
-set ratio [expr {double([$core dx]) / [$core dy]}]
-check outline [expr {abs($ratio - $aspect_ratio) < 0.01}] [format "core %.2f x %.2f um, ratio %.3f" [um [$core dx]] [um [$core dy]] $ratio]
+# Check the outline: the fixed die, 1.5 to 1 within 0.5%, long edge north
+set die_ratio [expr {double([$die dx]) / [$die dy]}]
+set fixed [expr {abs([um [$die dx]] - $die_width) < 0.001 && abs([um [$die dy]] - $die_height) < 0.001}]
+check outline [expr {$fixed && abs($die_ratio / $aspect_ratio - 1.0) <= 0.005}] \
+    [format "die %.3f x %.3f um, ratio %.4f, fixed die %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $die_ratio $die_width $die_height]
 
 # Check the utilization: cells, taps and macros over the core
 # Fill and decap cells are left out, so that a routed database reads the same
@@ -51,7 +53,25 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-check utilization [expr {abs($utilization - 100 * $target_utilization) <= 2.0}] [format "%.1f%% against %.0f%% +- 2" $utilization [expr {100 * $target_utilization}]]
+
+# Hold a routed database to the target, and a placed one below its top,
+# since the clock tree and hold repair only add cells
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set target [expr {100 * $target_utilization}]
+set tolerance [expr {100 * $utilization_tolerance}]
+if {$routed} {
+    check utilization [expr {abs($utilization - $target) <= $tolerance}] \
+        [format "%.2f%% routed, against %.1f%% +- %.1f" $utilization $target $tolerance]
+} else {
+    check utilization [expr {$utilization <= $target + $tolerance}] \
+        [format "%.2f%% before routing, at most %.1f%%" $utilization [expr {$target + $tolerance}]]
+}
 set share [expr {100.0 * $slvt / $cells}]
 check slvt [expr {$share <= 25.0}] [format "%.1f%% of %d cells, at most 25%%" $share $cells]
 

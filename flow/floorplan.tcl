@@ -37,38 +37,38 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for the target utilization, long edge north
+# Set the fixed outline, on whole rows and sites
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_width / $aspect_ratio}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+foreach {name length step} [list core_width $core_width $site_width core_height $core_height $row_height] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+        error [format "%s %.3f um is not a whole number of %.3f um steps" $name $length $step]
+    }
+}
 if {$core_height < $min_core_height} {
     error [format "core height %.2f um is below %.2f um, so the node list SRAMs do not stand upright" $core_height $min_core_height]
 }
-
 set core_llx $die_margin
 set core_lly $die_margin
 set core_urx [expr {$die_margin + $core_width}]
 set core_ury [expr {$die_margin + $core_height}]
-set die_urx [expr {$core_urx + $die_margin}]
-set die_ury [expr {$core_ury + $die_margin}]
 initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_urx $die_ury] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $platform/openRoad/make_tracks.tcl
 
-# Record the sizes
+# Record the sizes, and the utilization that the netlist gives before repair
+# and the clock tree add their cells
+set start_utilization [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
 set summary [open $reports/floorplan.rpt w]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "scan_growth_um2 %.1f" $scan_growth]
 puts $summary [format "macro_area_um2 %.1f" $macro_area]
 puts $summary [format "core_um %.3f %.3f" $core_width $core_height]
-puts $summary [format "die_um %.3f %.3f" $die_urx $die_ury]
+puts $summary [format "die_um %.3f %.3f" $die_width $die_height]
+puts $summary [format "start_utilization_pct %.1f" $start_utilization]
 close $summary
-puts [format "floorplan: cells %.1f um2, scan %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $scan_growth $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, scan %.1f um2, macros %.1f um2, core %.3f x %.3f um, %.1f%% before repair" \
+    $cell_area $scan_growth $macro_area $core_width $core_height $start_utilization]
 
 write_db $results/floorplan.odb

@@ -9,15 +9,20 @@ set design gec
 set_thread_count 8
 
 # Floorplan
+# The outline is fixed at RTL freeze, from the first routed pass at 66%
+# utilization (gec specification, Floorplan). The die is 1.5 to 1 and the core
+# starts 2.16 um in from it, a whole number of rows (0.27 um) and of M4 tracks
+# (0.048 um), so that SRAMs set on the core edge have their M4 pins on track.
+set die_width 277.452
+set die_height 184.95
+set die_margin 2.16
+set core_width [expr {$die_width - 2 * $die_margin}]
+set core_height [expr {$die_height - 2 * $die_margin}]
 set target_utilization 0.66
+set utilization_tolerance 0.005
 set aspect_ratio 1.5
 set macro_halo 2.0
 set macro_stack_gap 1.08
-
-# The core starts 2.16 um in from the die, a whole number of rows (0.27 um)
-# and of M4 tracks (0.048 um), so that SRAMs set on the core edge have their
-# M4 pins on track.
-set die_margin 2.16
 
 # The node list SRAMs (166.6 um) stand upright with a halo and a few rows
 # above them.
@@ -51,7 +56,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN*
 # Macro columns: channels between facing SRAMs, in um
 set node_channel 14.0
 set context_channel 18.5
-set mac_gap 66.56
+set mac_gap 71.204
 set min_bias_channel 6.0
 set min_row_width 3.0
 
@@ -68,6 +73,15 @@ set strap_m7 {0.544 3.456 8.0}
 # VSS bumps 36 um away, across the M8 straps alone.
 set mesh_width 1.6
 set mesh_pitch 8.0
+set mesh_offset 4.0
+
+# Bumps of the chip above the block, which feed the M9 straps: a 25 um grid
+# centred on the die, each rail's bumps 50 um apart and staggered against the
+# other rail's, 16 um pads. scripts/supply_points.py turns them into the
+# sign-off command's supply points.
+set bump_pitch 25.0
+set bump_pad 16.0
+set bump_point_step 5.0
 
 # Each SRAM carries its whole current on its M4 pins, so its M5 straps are
 # wider and twice as dense as the core's, with more cuts to M4 and to M6.
