@@ -51,3 +51,37 @@ reason = "the layout swaps every flop for its scan twin after the floorplan and 
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every access is a whole 32-bit word, so the register block ignores address bits 1:0 as the interface specification states"
+
+# Faults of this design
+# The layout faults rerun only the stages from the patched script to
+# legalization, then check the placed database or netlist.
+[[fault]]
+name = "coder_pending_carry"
+patch = "tests/faults/coder_pending_carry.patch"
+fails = "bench:run/test=corner_cases,seed=12"
+
+[[fault]]
+name = "requant_half_even"
+patch = "tests/faults/requant_half_even.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "late_accumulator_clear"
+patch = "tests/faults/late_accumulator_clear.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "slice_registers_unfixed"
+patch = "tests/faults/slice_registers_unfixed.patch"
+build = "make build/gec/placed.odb"
+command = "make check_database DATABASE=build/gec/placed.odb"
+says = "FAIL  slice_sites"
+needs = ["$build/gec/*.odb", "$build/gec/synth.v"]
+
+[[fault]]
+name = "scan_chain_short"
+patch = "tests/faults/scan_chain_short.patch"
+build = "make build/gec/placed.odb"
+command = "make scan_sim NETLIST=build/gec/placed.v"
+says = "16 chains failed"
+needs = ["$build/gec/*.odb", "$build/gec/*.v"]
