@@ -163,17 +163,29 @@ $(RESULTS)/final.gds: $(STAMPS)/gds
 	$(GDS_RUN) -rd platform=$(PLATFORM_DIR) -rd results=$(RESULTS) -rd design=gec 2>&1 | tee $(LOGS)/gds.log
 gds: $(RESULTS)/final.gds
 
-# Picture of the routed block for the documents, drawn by OpenROAD
-IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
-$(STAMPS)/picture: $(RESULTS)/final.def FORCE
-	$(call stamp,$(RESULTS)/final.def flow/picture.tcl flow/settings.tcl)
+# Pictures of the routed block for the documents, drawn by the open layout
+# viewer from the final DEF
+IMAGE_RUN = klayout -zz -r
+IMAGE_INPUTS = -rd platform=$(PLATFORM_DIR) -rd results=$(RESULTS)
+$(STAMPS)/picture: $(RESULTS)/final.def $(RESULTS)/final.v FORCE
+	$(call stamp,$(RESULTS)/final.def $(RESULTS)/final.v flow/picture.py flow/settings.tcl)
 $(RESULTS)/layout.png: $(STAMPS)/picture
 	@mkdir -p $(LOGS)
 	@echo "== picture"
-	$(IMAGE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	$(IMAGE_RUN) flow/picture.py $(IMAGE_INPUTS) -rd output=$@ 2>&1 | tee $(LOGS)/picture.log
 doc/layout.png: $(RESULTS)/layout.png
 	cp $< $@
-picture: doc/layout.png
+
+$(STAMPS)/lane_slices: $(RESULTS)/final.def FORCE
+	$(call stamp,$(RESULTS)/final.def flow/lane_slices.py flow/slice_map.csv flow/settings.tcl)
+$(RESULTS)/lane_slices.png: $(STAMPS)/lane_slices
+	@mkdir -p $(LOGS)
+	@echo "== lane slice picture"
+	$(IMAGE_RUN) flow/lane_slices.py $(IMAGE_INPUTS) -rd output=$@ 2>&1 | tee $(LOGS)/lane_slices.log
+doc/lane_slices.png: $(RESULTS)/lane_slices.png
+	cp $< $@
+
+picture: doc/layout.png doc/lane_slices.png
 
 # Five worst setup paths at SS and hold paths at FF, each corner in a
 # session of its own, with the floorplan region of both ends

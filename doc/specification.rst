@@ -726,6 +726,15 @@ targets in each new netlist and stop the build on a missing name, and after
 legalization every targeted register must sit at its scripted site.
 Synthesized logic fills in around the slices.
 
+The picture below is drawn from the routed block by ``make picture``. Each
+lane's slice registers are shown in the colour of its group, every other lane
+darker, beside the read-data pins of the weight SRAMs. The inset enlarges the
+weight and activation registers of lanes 0 to 3, with a line from each weight
+bit to its pin.
+
+.. image:: lane_slices.png
+   :width: 820
+
 The AXI4-Lite registers sit in the strip north of the context and MAC
 columns, in the 12 um above the macro stacks, near the SRAMs they write.
 

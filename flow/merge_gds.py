@@ -37,7 +37,8 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"merge_gds: {def_file} has no cell {design}")
+    print(f"merge_gds: {def_file} has no cell {design}")
+    sys.exit(1)
 print(f"merge_gds: read {def_file}")
 
 # Empty every cell but the top and the vias, then read the cells' layouts

@@ -136,5 +136,5 @@ foreach vt {L R SL} {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-# Picture of the routed block, in pixels across
-set picture_width 640
+# Pictures of the routed block, in pixels across
+set picture_width 820
