@@ -118,3 +118,13 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 59,268
      - 9,660 cells
+   * - 011
+     - clean clone of a53a498
+     - whole sign-off, fixed outline
+     - +25.9
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 59,568
+     - 9,687 cells, 65.96%
