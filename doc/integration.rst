@@ -2,12 +2,111 @@
 gec integration notes
 =====================
 
-gec is a flat ASAP7 hard macro of about 271 x 181 um with eleven SRAM macros.
-Its outline is an estimate until RTL freeze, and every figure in these notes
-is planned or estimated until the sign-off runs measure it. The node stream
-enters on the west edge, the code stream leaves on the east edge, and
-AXI4-Lite, the clocks, the resets and scan are on the north edge. The ports
-and registers are specified in *gec interface*.
+gec is a flat ASAP7 hard macro of 277.452 x 184.950 um that codes lidar octree
+occupancy bytes into a range-coded stream. It contains eleven SRAM macros and
+runs its core at 1.375 GHz. The node stream enters on the west edge, the code
+stream leaves on the east edge, and AXI4-Lite, the clocks, the resets and scan
+are on the north edge. The ports and registers are specified in
+*gec interface*.
+
+The layout figures below come from the routed layout of commit a53a498, and
+the drop figures from sign-off run 011 on that layout, which gave SIGNOFF
+PASS. They will be replaced by those of the released layout.
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 277.452 x 184.950 um (51,315 um2), origin at the lower left corner
+   * - Core
+     - 273.132 x 180.630 um, 2.16 um in from the die on every side
+   * - Signal routing inside the block
+     - M2 to M7, with the cell rails on M1 and M2
+   * - Power mesh
+     - M8 and M9, with the M9 straps as supply pins
+   * - Signal pins
+     - M4 on the west and east edges, M5 on the north edge, none on the
+       south edge
+
+Every signal pin is a 0.084 um long shape on the die edge, 0.024 um wide.
+The spans below give the pin centres along the edge, measured from the lower
+left corner of the die, and the abstract LEF gives each pin's exact position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 54 10 18
+
+   * - Edge
+     - Layer
+     - Pins
+     - Count
+     - Span (um)
+   * - west
+     - M4
+     - ``s_axis_node_*``
+     - 39
+     - y 170.89 to 181.45
+   * - east
+     - M4
+     - ``m_axis_code_*``
+     - 75
+     - y 149.29 to 170.03
+   * - north
+     - M5
+     - ``scan_in[1]`` to ``[9]``, ``scan_in[11]`` to ``[15]``
+     - 14
+     - x 60.97 to 62.22
+   * - north
+     - M5
+     - AXI4-Lite write address (bits 15:2), write data and write response,
+       with ``axil_clk`` at x 101.68 and ``s_axil_aresetn`` at x 105.61
+       among them
+     - 60
+     - x 97.74 to 105.90
+   * - north
+     - M5
+     - ``rst_n``
+     - 1
+     - x 106.09
+   * - north
+     - M5
+     - AXI4-Lite read address (bits 15:2), read data and read response
+     - 52
+     - x 106.28 to 119.63
+   * - north
+     - M5
+     - ``clk``
+     - 1
+     - x 121.84
+   * - north
+     - M5
+     - ``scan_out[15:0]``
+     - 16
+     - x 134.03 to 143.34
+   * - north
+     - M5
+     - ``scan_en``
+     - 1
+     - x 183.47
+   * - north
+     - M5
+     - ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``, ``scan_in[0]``,
+       ``scan_in[10]``
+     - 6
+     - x 266.41 to 266.89
+
+The address bits 1:0 are not read by the block, because every access is a
+whole word. ``scan_in[0]`` and ``scan_in[10]`` sit beside them at the east
+end of the north edge, about 205 um from the other scan inputs.
+
+The block's M8 and M9 mesh covers the whole die, so route no chip signal over
+the block, and reach the supply straps on M9 from above.
 
 Clocks
 ======
@@ -30,15 +129,139 @@ The block takes two clocks, and the chip must generate both.
        every other rising edge of ``clk``
 
 There are no synchronizers between the two clocks inside the block. Every
-path between them is timed as a single-cycle path of 727 ps, so the two clock
-ports must be skewed by no more than 20 ps in either direction. The block's
-constraints add these 20 ps to the setup and hold uncertainty of the paths
-between the clocks. The Liberty models do not contain these internal paths,
-so chip-level timing cannot check the skew for you. Place the divider close
-to the block and balance the two clock routes to the ports.
+path between them is timed as a single-cycle path of 727 ps, so the rising
+edges at the two clock ports must be no more than 20 ps apart in either
+direction. The block's constraints add these 20 ps to the setup and hold
+uncertainty of the paths between the clocks. The Liberty models do not
+contain these internal paths, so chip-level timing cannot check the skew for
+you. Place the divider close to the block and balance the two clock routes to
+the ports.
+
+Inside the block each clock has its own tree, and the two trees are balanced
+against each other. The table gives the insertion delay from each clock port
+to the clock pins of its registers, midway between the early and late
+arrivals, in the routed layout of commit a53a498. The skew is the spread
+between the earliest and the latest register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 14 14 14 18
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+   * - ``clk``
+     - SS
+     - 12,604
+     - 231.5
+     - 238.9
+     - 264.3
+     - 32.8
+   * - ``clk``
+     - FF
+     - 12,604
+     - 140.2
+     - 146.7
+     - 170.1
+     - 29.9
+   * - ``axil_clk``
+     - SS
+     - 459
+     - 242.7
+     - 244.5
+     - 245.8
+     - 3.1
+   * - ``axil_clk``
+     - FF
+     - 459
+     - 143.6
+     - 145.3
+     - 146.4
+     - 2.8
+
+The mean arrival of ``axil_clk`` is 5.6 ps later than that of ``clk`` at SS
+and 1.4 ps earlier at FF. The SRAM clock pins are on the ``clk`` tree and are
+not counted in the table.
 
 Drive and sample the AXI4-Lite port in the ``axil_clk`` domain. Both clocks
 must run while either reset is asserted, because both resets are synchronous.
+
+Port timing
+===========
+
+Every port is registered at the boundary. The ready inputs of the output
+interfaces (``m_axis_code_tready``, ``s_axil_bready`` and ``s_axil_rready``)
+also drive the load enables of their own output register slice. The block is
+timed with the external delays below, against the clock given, with a minimum
+delay of 0 ps. Each input is assumed to be driven by a BUFx4_ASAP7_75t_L, and
+each output drives the load given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 12 17 17 19
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+     - Output load
+   * - ``s_axis_node_*``
+     - west
+     - clk
+     - 290 ps
+     - 290 ps
+     - 5 fF
+   * - ``m_axis_code_*``
+     - east
+     - clk
+     - 365 ps
+     - 365 ps
+     - 10 fF
+   * - ``s_axil_*``
+     - north
+     - axil_clk
+     - 800 ps
+     - 800 ps
+     - 5 fF
+   * - ``rst_n``, ``scan_en``, ``scan_in[14:0]``
+     - north
+     - clk
+     - 365 ps
+     - 
+     - 
+   * - ``scan_out[14:0]``
+     - north
+     - clk
+     - 
+     - 365 ps
+     - 5 fF
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - north
+     - axil_clk
+     - 365 ps
+     - 365 ps
+     - 5 fF
+   * - every port, scan shift
+     - 
+     - 10 ns
+     - 3 ns
+     - 3 ns
+     - 5 fF
+
+Both delays count from the mean clock arrival at the block's registers, which
+is the edge at the clock port plus the mean insertion delay given above. The
+input delay is the latest time after that edge at which the chip's signal may
+arrive at the pin. The output delay is the time that the chip's path from the
+pin to its capturing register needs. The node stream
+source sits close to the block, and the DMA port of the code stream is far
+away, which sets the larger figure on the east edge. Within its 365 ps,
+``m_axis_code_tready`` reaches 74 load enables inside the block, so deliver it
+as early as you can.
 
 Resets
 ======
@@ -94,122 +317,175 @@ stopped and idle.
 Power
 =====
 
-The supply pins VDD and VSS are the block's M9 straps. The block uses M1 to M7
-for signals and M8 and M9 for its power mesh, so no layer is left for chip
-routing over the block.
+VDD and VSS are the block's M9 straps, 34 a rail, 1.6 um wide and 8 um apart
+within a rail, each running the full height of the die. The VSS straps are
+centred at x = 6.16 + 8k um and the VDD straps at x = 10.16 + 8k um, for
+k = 0 to 33. Connect every strap that lies under one of your supply bumps.
 
-The static drop is limited to 3% per rail for the block alone, measured from
-its M9 pins. The chip's own drop to those pins adds to it, so the chip must
-budget its own drop on top of these 3%. The analysis assumes 5 mW for each
-active 256x256 or 2048x39 SRAM and 3 mW for each smaller SRAM, 43 mW for all
-eleven, and takes the standard-cell power from the activity of the sustained
-workload. These figures are estimates.
-
-Ports
-=====
-
-Every port is registered at the boundary. The ready inputs of the output
-interfaces (``m_axis_code_tready``, ``s_axil_bready`` and ``s_axil_rready``)
-also drive the load enables of their own output register slice. The block is
-timed with the external delays below, against the clock given, with a minimum
-delay of 0 ps. Each input is assumed to be driven by a BUFx4_ASAP7_75t_L, and
-each output drives the load given.
+The static drop of each rail, from the bumps down to the cells, must stay
+within 3% of the supply. The block's own drop and that of the chip's grid
+above it add, so the chip keeps only the share that the block leaves.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 9 12 17 17 19
+   :widths: 16 28 28 28
 
-   * - Ports
-     - Edge
-     - Clock
-     - Input delay
-     - Output delay
-     - Output load
-   * - ``s_axis_node_*``
-     - west
-     - clk
-     - 290 ps
-     - 290 ps
-     - 5 fF
-   * - ``m_axis_code_*``
-     - east
-     - clk
-     - 365 ps
-     - 365 ps
-     - 10 fF
-   * - ``s_axil_*``
-     - north
-     - axil_clk
-     - 800 ps
-     - 800 ps
-     - 5 fF
-   * - ``rst_n``, ``scan_en``
-     - north
-     - clk
-     - 365 ps
-     - 
-     - 
-   * - ``scan_out``
-     - north
-     - clk
-     - 
-     - 365 ps
-     - 5 fF
-   * - every port, scan shift
-     - 
-     - 10 ns
-     - 3 ns
-     - 3 ns
-     - 5 fF
+   * - Rail
+     - Block drop, sign-off run 011
+     - Worst point (um)
+     - Left to the chip
+   * - VDD
+     - 1.33% (9.3 mV)
+     - a clock buffer at 108.2, 47.8
+     - 1.67% (11.7 mV)
+   * - VSS
+     - 1.31% (9.2 mV)
+     - the bias SRAM at 271.1, 92.3
+     - 1.69% (11.8 mV)
 
-The input delay is the latest time after the clock edge at the block's clock
-port at which the chip's signal may arrive at the pin. The output delay is the
-time that the chip's path from the pin to its capturing register needs. The
-node stream source sits close to the block, and the DMA port of the code
-stream is far away, which sets the larger figure on the east edge. Within its
-365 ps, ``m_axis_code_tready`` reaches 74 load enables inside the block, so
-deliver it as early as you can.
+The drop was computed at the typical corner (0.7 V, so 3% is 21 mV) with the
+power of the sustained workload (121.7 mW in sign-off run 011), fed from the
+bump grid below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 39 39
+
+   * - Rail
+     - Bumps
+     - Columns, x (um)
+     - Rows, y (um)
+   * - VSS
+     - 15
+     - 38.73 to 238.73, 50 apart
+     - 42.48, 92.48 and 142.48
+   * - VDD
+     - 24
+     - 13.73 to 263.73, 50 apart
+     - 17.48 to 167.48, 50 apart
+
+The bumps stand on a 25 um grid centred on the die, with a VSS bump at the
+centre (138.73, 92.48 um). Each rail's bumps are 50 um apart and staggered by
+one grid step against the other rail's. Each pad is 16 um wide and covers two
+straps of its rail. The analysis feeds each of those straps at three points,
+at the pad's centre and 5 um either side, which gives 144 feed points on VDD
+and 90 on VSS. This grid is an assumption of the analysis, not the chip's. If
+your bumps lie elsewhere, the drop must be computed again with their
+positions. They are settings of the flow (Power grid), and
+``make supply_points`` turns them into the analysis' feed points.
+
+The SRAM power rests on the specification's estimate of 5 mW for each active
+256x256 or 2048x39 SRAM (five of them) and 3 mW for each smaller one (six),
+43 mW for all eleven. The analysis adds this estimate to the power that the
+kit's SRAM models state themselves, which brought the SRAMs to 84.3 mW of the
+121.7 mW. The standard-cell power comes from the activity of the sustained
+workload. The drop figures are therefore estimates.
 
 Scan
 ====
 
-The block has full scan in 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``. Hold ``scan_en`` at 1 to shift, with both clocks at 100 MHz,
-and at 0 in functional mode. ``scan_en`` is also the test enable of every
-clock gate, so all registers shift. In functional mode ``scan_in`` is ignored
-and ``scan_out`` carries no meaning. The chain lengths are known after scan
-stitching and will be delivered with the netlist.
+The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
+The chains are stitched by the layout after placement, so the synthesized
+netlist has none and its ``scan_out`` pins are tied low. Use the routed
+netlist of the views for test. The lengths below are those of the routed
+layout of commit a53a498, 13,063 flops in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Length (flops)
+     - At ``scan_out``
+   * - 0 to 13
+     - ``clk``
+     - 841 each
+     - inverted
+   * - 14
+     - ``clk``
+     - 830
+     - true
+   * - 15
+     - ``axil_clk``
+     - 459
+     - inverted
+
+Every scan flop (SDFH) has only an inverting output (QN), and each stage
+shifts the inverted value on. A bit therefore leaves a chain of odd length
+inverted and a chain of even length true. The scan shift simulation of run
+011 shifted patterns through every chain of the routed netlist with these
+lengths and polarities. No chain crosses between the clocks, so the chains
+need no lockup latch.
+
+Hold ``scan_en`` at 1 to shift and at 0 in functional mode. Shift with both
+clocks at 100 MHz (10 ns) and their rising edges aligned. In this mode
+``axil_clk`` is not ``clk`` divided by two, so the divider must be bypassed.
+``scan_en`` is also the test enable of each of the seven clock gates (lane
+groups, drain chains and coder), so every register shifts while it is 1. In
+functional mode ``scan_in`` is ignored and ``scan_out`` carries no meaning.
 
 Hand-off views
 ==============
 
-The repository's Makefile builds the views below from the routed block. None
-has been built yet.
+``make views`` writes the views below from the routed layout into
+``build/gec/views``, and first rebuilds the layout if any of its inputs has
+changed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 16 42 42
 
    * - View
      - Content
-     - Note
+     - Rests on
    * - GDS
      - layout of the block merged with the standard-cell layouts
-     - The SRAMs are the kit's abstract macros and have no layout. The chip
-       must supply memories with the same footprint and pins.
+     - The SRAMs are the kit's abstract macros with no layout. The chip must
+       supply memories with the same footprint and pins.
    * - LEF
-     - outline, pins and obstructions
-     - M1 to M9 obstructed over the block except at the pins
-   * - Liberty
-     - timing models at SS (0.63 V, 100 C) and FF
-     - SRAM timing rests on a typical-only model, so the figures are
-       estimates
+     - outline, signal pins, the M9 supply straps as pins, and obstructions
+       over the whole die on M1 to M8
+     - the routed layout
+   * - Liberty, SS and FF
+     - timing model of the ports at SS (0.63 V, 100 C) and at FF
+     - SRAM timing views at the typical corner only, derated by 10% each way,
+       so figures through an SRAM are estimates
    * - netlist
-     - Verilog netlist after routing, with scan
+     - Verilog netlist after routing, with the scan chains
      - 
-   * - SPEF
+   * - SPEF, SS and FF
      - parasitics of the routed block
-     - 
-   * - SDC
-     - the block's constraints for the functional and scan shift modes
-     - 
+     - The kit has one set of extraction rules, so both files carry the same
+       wire values.
+   * - SDC, functional and scan shift, each at SS and FF
+     - the block's constraints as the timer read them on the routed layout
+     - Every number is written out in plain form, with no script to source.
+       The port delays include the block's clock arrival, which differs
+       between SS and FF, so each corner has its own file.
+
+The LEF and both Liberty models are also kept in ``views/`` of the
+repository, and each whole sign-off run compares them with the rebuilt ones,
+so a change in the block that changes them shows as a failure there.
+``make views_update`` copies them from a new build into ``views/``, and
+``make views_check`` reads every view back and checks it against the routed
+layout. Any power figure that includes the SRAMs rests on the estimate given
+under Power.
+
+Not yet checked
+===============
+
+The figures above rest on the block's own runs. The following have not been
+run.
+
+* No chip-level timing with the views, and no flat timing of the block inside
+  a chip, has been run. The 20 ps skew between the clock ports is the chip's
+  to meet and is not checked by the views.
+* The bump grid is an assumption of the drop analysis, not the chip's. The
+  chip's own grid, package and bumps have not been analysed.
+* The SRAMs' timing rests on typical-only models and their power on the
+  estimate above.
+* The DRC deck of sign-off run 011 ran on 107 of the die's 532 windows of
+  10 um, with the SRAMs taken as their LEF pins.
+* Scan capture has not been checked, and no fault coverage has been
+  measured.

@@ -784,7 +784,9 @@ The grid has five levels.
 The static drop must stay at or below 3% per rail. The specification gives the
 SRAM power for the analysis: 5 mW per active 256x256 or 2048x39 macro and
 3 mW per smaller one. With all eleven active that is 43 mW (five at 5 mW, six
-at 3 mW), an estimate. The standard-cell power comes from the activity of the
+at 3 mW), an estimate. The analysis adds it to the power that the SRAMs' own
+Liberty views give, so the SRAMs count 84.3 mW of 121.7 mW in run 011, and
+the drop figure errs high. The standard-cell power comes from the activity of the
 workload run. The analysis feeds each rail at the points where the chip's
 bumps (16 um pads, each rail's 50 um apart) sit on the M9 straps.
 
