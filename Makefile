@@ -293,12 +293,19 @@ checks:
 	fi; \
 	echo "checks: all passed"
 
+# The workload at array sizes 32 and 16, on a copy of the RTL
+.PHONY: lanes
+lanes:
+	@echo "== lanes"
+	SIM_VERILATE="$(SIM_VERILATE)" scripts/lanes.sh $(BUILD)/lanes
+
 # Model self-test and the cases against the model
 .PHONY: model ci signoff
 model:
 	python3 model/gec_model.py --self-test --check
 
-# Continuous integration: the function checks, the flow at full size to GDS,
+# Continuous integration: the model, the workload at L = 32 and 16, the flow
+# at full size to GDS,
 # the early constraint check, the layout checks of the sign-off command, and
 # the short checks of the routed netlist. A miss that signoff/pending lists
 # leaves the verdict open and the run passing.
@@ -306,6 +313,8 @@ SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants,size,structure,placement
 ci:
 	@echo "== ci: model"
 	$(MAKE) --no-print-directory model
+	@echo "== ci: array sizes"
+	$(MAKE) --no-print-directory lanes
 	@echo "== ci: layout"
 	$(MAKE) --no-print-directory layout
 	@echo "== ci: early"

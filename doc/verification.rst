@@ -24,7 +24,9 @@ Bench runs
    * - ``test=workload``
      - 31 subtrees back to back, TREADY high; prints the throughput figure
    * - ``test=backpressure``
-     - random TREADY with long stalls, then a TREADY that toggles every cycle
+     - random TREADY with long stalls, a TREADY that toggles every cycle,
+       then four stalls of 8,000 to 20,000 cycles while the node stream
+       offers beats; prints how long node TREADY stayed low in each
    * - ``test=axil_random``
      - random AW and W order and gaps, random BREADY and RREADY, every register
    * - ``test=latency``
@@ -44,8 +46,84 @@ Bench runs
    * - ``test=node_stream``
      - random TKEEP with null bytes and null TLAST beats, TVALID gaps
    * - ``test=corner_cases``
-     - saturated logits, large biases, all shifts at 31, a long carry run, and
-       the early-TLAST and excess cases alone
+     - saturated logits, large biases, all shifts at 31, a long carry run,
+       the early-TLAST and excess cases alone, and a level of 2,056 bytes
+       whose last eight have no node entry
+
+Long stalls
+-----------
+
+In the last phase of ``test=backpressure`` the testbench holds
+``m_axis_code_tready`` low for 8,000, 12,000, 8,000 and 20,000 cycles, with
+40, 2,500 and 300 cycles of TREADY high between the stalls. The node stream
+offers beats throughout. A stall counts as reaching the input only when node
+TREADY has been low for at least 12 symbol times (1,920 cycles) when the stall
+ends, with a beat offered, because in a sustained run node TREADY is already
+low for about four symbol times between full beats. The run fails otherwise, and it
+fails if node TREADY stays low for 20,000 cycles after the release. For each
+stall the log gives the cycle of the stall at which node TREADY fell for the
+last time and how long it stayed low in all. With seed 2 on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall
+     - Code TREADY low (cycles)
+     - Node TREADY fell at cycle
+     - Node TREADY low after the release (cycles)
+     - Node TREADY low in all (cycles)
+   * - 1
+     - 8,000
+     - 3,517
+     - 492
+     - 4,975
+   * - 2
+     - 12,000
+     - 2,041
+     - 335
+     - 10,294
+   * - 3
+     - 8,000
+     - 4,541
+     - 332
+     - 3,791
+   * - 4
+     - 20,000
+     - 2,741
+     - 492
+     - 17,751
+
+Other array sizes
+-----------------
+
+``make lanes`` copies the RTL into ``build/lanes``, sets L = 32 or L = 16 on
+the MAC array's instance in each copy, builds the testbench with the
+sign-off run's Verilator options and runs ``test=workload`` with
+``+lanes=32`` or ``+lanes=16``. That plusarg sets the figure that the
+workload must meet to the size's, and the target fails unless the run passes
+and its figure equals the specification's exactly. Without the plusarg the
+testbench expects L = 64, as in the sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - Specified (cycles a symbol)
+     - Measured
+     - Run time of the workload (s)
+   * - 32
+     - 288
+     - 288
+     - 6.0
+   * - 16
+     - 576
+     - 576
+     - 7.9
+
+``make lanes`` takes about 15 s in all. Run alone with Verilator itself, the
+script takes about 45 s to build each size, because the testbench is compiled
+without optimization.
+
 
 Known weaknesses
 ================
@@ -61,12 +139,18 @@ Known weaknesses
 * The testbench sees only the ports. That every logit reaches the probability
   unit once per symbol is shown by bit-exact codes over all symbol values, not
   by a count inside the block.
-* A byte at index 2048 or more of its level (zero context) is checked by the
-  model's self-test only. A case for it needs a level of more than 2048
-  bytes, about 330,000 cycles, beyond the bench's time budget. OVERFLOW
-  itself is checked by ``test=errors``.
-* Only L = 64 is checked by the committed testbench. L = 32 and 16 were
-  simulated at the MAC array alone, outside the repository.
+* Bytes past entry 2048 of a level are checked in one subtree of
+  ``test=corner_cases``, whose level 4 holds 2,056 bytes. Three of its bytes
+  around the limit have children, and two short subtrees follow it. Longer
+  levels and a long level below the depth limit are checked by the model's
+  self-test only.
+* L = 32 and 16 are checked by ``make lanes`` on ``test=workload`` and on
+  the RTL only. They are not part of the sign-off runs, coverage, mutants or
+  the netlist runs.
+* The long stalls run at one seed. The threshold of 12 symbol times that
+  shows a stall reaching the input was chosen from the specification's 160
+  cycles a symbol and four bytes a beat, not from the block's queue depths,
+  which the testbench does not know.
 * The scan check shifts patterns through the chains. It does not check
   capture, and no fault coverage has been measured.
 * Equivalence is proved with ``scan_en`` at 0. Glitches on clocks and resets

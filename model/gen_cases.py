@@ -237,6 +237,37 @@ def case_excess():
     return Shifts(2, 10, 8, 3), tables, nodes
 
 
+def long_level_subtree():
+    """A subtree whose level 4 holds 2,056 bytes, so that its last eight have no entry.
+
+    Byte 2047 of level 4 is the last with an entry, and bytes 2049 and 2053,
+    which have none, still give children to level 5.
+    """
+    level2 = [0xFF] * 32 + [0x01] + [0x00] * 31
+    level3 = [0xFF] * 257
+    level4 = [0x00] * 2056
+    level4[2047] = 0x04
+    level4[2049] = 0x81
+    level4[2053] = 0x30
+    level5 = [0x00, 0x42, 0x00, 0x18, 0x00]
+    level6 = [0x00] * 4
+    return [0xFF] + [0xFF] * 8 + level2 + level3 + level4 + level5 + level6
+
+
+def case_long_level():
+    rng = random.Random(1011)
+    tables = make_tables(rng, [rng.randint(-2048, 2047) for _ in range(256)])
+    subtrees = [
+        long_level_subtree(),
+        random_octree(rng, 4),
+        random_octree(rng, 3),
+    ]
+    nodes = []
+    for data in subtrees:
+        nodes += as_nodes(data)
+    return Shifts(2, 10, 8, 3), tables, nodes
+
+
 def case_saturate():
     rng = random.Random(1007)
     biases = [rng.choice((0, 0, 0, 1, -1, 32767, -32768, rng.randint(-32768, 32767))) for _ in range(256)]
@@ -331,6 +362,7 @@ CASES = {
     "bias": case_bias,
     "flat": case_flat,
     "carry": case_carry,
+    "long_level": case_long_level,
 }
 
 

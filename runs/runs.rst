@@ -128,3 +128,23 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router, 0 deck beyond stock
      - 59,568
      - 9,687 cells, 65.96%
+   * - 012
+     - commit 0c6766d
+     - CI: route, GDS, 19 sign-off checks, short checks
+     - +25.9
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router
+     - 59,568
+     - 9,687 cells
+   * - 013
+     - working tree after 306b1e7
+     - bench on the RTL, L = 32 and 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 288 and 576 cycles a symbol

@@ -25,6 +25,8 @@ module gec_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXIL_RESET_CYCLES = 8;
   localparam int CYCLES_PER_SYMBOL_LIMIT = 160;
+  localparam int CYCLES_PER_SYMBOL_32_LANES = 288;
+  localparam int CYCLES_PER_SYMBOL_16_LANES = 576;
   localparam int LATENCY_PER_BYTE = 160;
   localparam int LATENCY_BASE = 600;
 
@@ -189,6 +191,15 @@ module gec_tb;
       #(low_ns);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Array size
+
+  // The RTL is built with L = 64. A copy built with another size is run with
+  // +lanes=32 or +lanes=16, which sets the figure the workload must meet and
+  // stretches the time limits to match.
+  int lanes = 64;
+  int symbol_cycles = CYCLES_PER_SYMBOL_LIMIT;
 
   // ---------------------------------------------------------------------------
   // Random numbers, one generator for each process
@@ -850,6 +861,9 @@ module gec_tb;
   localparam int TREADY_HIGH = 0;
   localparam int TREADY_RANDOM = 1;
   localparam int TREADY_TOGGLE = 2;
+  localparam int TREADY_HELD = 3;
+
+  bit sink_stalled = 1'b0;
 
   function automatic void code_mismatch(input int subtree, input string message);
     if (expect_differs[subtree]) begin
@@ -958,6 +972,7 @@ module gec_tb;
           m_axis_code_tready <= value[20];
         end
       end
+      TREADY_HELD: m_axis_code_tready <= !sink_stalled;
       default: m_axis_code_tready <= !m_axis_code_tready;
     endcase
   end
@@ -1049,7 +1064,7 @@ module gec_tb;
 
   task automatic bring_up(input string name, input bit vary);
     load_case(name);
-    watchdog_cycles = 400_000 + 30 * longint'(table_count) + 800 * longint'(node_count);
+    watchdog_cycles = 400_000 + 30 * longint'(table_count) + 5 * longint'(symbol_cycles) * longint'(node_count);
     power_on_reset();
     check_reset_registers();
     load_tables(vary);
@@ -1080,7 +1095,7 @@ module gec_tb;
   endtask
 
   task automatic wait_drained(input string what);
-    longint limit = cycle + 100_000 + 400 * longint'(subtree_bytes_pending());
+    longint limit = cycle + 100_000 + 5 * longint'(symbol_cycles) * longint'(subtree_bytes_pending()) / 2;
     while (!source_idle() || expected_packets.size() != 0) begin
       @(posedge clk);
       if (cycle > limit)
@@ -1146,9 +1161,9 @@ module gec_tb;
         $display("FIGURE cycles_per_symbol %0d", cycles / bytes);
       else
         $display("FIGURE cycles_per_symbol %0.2f", real'(cycles) / real'(bytes));
-      if (cycles > CYCLES_PER_SYMBOL_LIMIT * bytes)
-        report_error($sformatf("%0.2f cycles per symbol, over the limit of %0d", real'(cycles) / real'(bytes),
-                               CYCLES_PER_SYMBOL_LIMIT));
+      if (cycles > symbol_cycles * bytes)
+        report_error($sformatf("%0.2f cycles per symbol, over the limit of %0d for %0d lanes",
+                               real'(cycles) / real'(bytes), symbol_cycles, lanes));
     end
 
     check_counters(1'b1, case_errors, "workload");
@@ -1156,6 +1171,10 @@ module gec_tb;
       report_error("the tallies disagree with expect.memh");
     disable_encoder("disable");
   endtask
+
+  // Long stalls of the code stream, and the TREADY high time after each
+  int stall_lengths [4] = '{8000, 12000, 8000, 20000};
+  int release_lengths [4] = '{40, 2500, 300, 0};
 
   task automatic run_backpressure();
     int count;
@@ -1175,8 +1194,66 @@ module gec_tb;
     tready_mode = TREADY_TOGGLE;
     count = subtrees_within(next, 200);
     encode(next, count, "TREADY toggling");
+    next += count;
+
+    // Hold TREADY low for long stretches while the node stream keeps offering beats
+    tready_mode = TREADY_HELD;
+    count = subtrees_within(next, 200);
+    progress($sformatf("long stalls: subtrees %0d to %0d, %0d bytes", next, next + count - 1, subtree_bytes(next, count)));
+    send(next, count);
+    repeat (1500) @(posedge clk);
+    foreach (stall_lengths[index])
+      held_stall(index + 1, stall_lengths[index], release_lengths[index]);
+    wait_drained("long stalls");
     check_counters(case_clean(), 3'b000, "backpressure");
     disable_encoder("disable");
+  endtask
+
+  // Stall the code stream, which must in the end hold back the node stream, and time
+  // how long the node stream's TREADY stays low
+  task automatic held_stall(input int number, input int length, input int release_cycles);
+    longint start = cycle;
+    longint fell = -1;
+    longint rose = -1;
+    int beats = 0;
+
+    // Hold TREADY low and watch the node stream
+    sink_stalled = 1'b1;
+    repeat (length) begin
+      @(posedge clk);
+      if (s_axis_node_tvalid === 1'b1 && s_axis_node_tready === 1'b1)
+        beats++;
+      if (s_axis_node_tready === 1'b1)
+        fell = -1;
+      else if (fell < 0)
+        fell = cycle;
+    end
+
+    // In a sustained run TREADY is low for about four symbol times between full beats.
+    // Require three such gaps at the end before the stall counts as reaching the input.
+    if (s_axis_node_tvalid !== 1'b1 || fell < 0 || start + length - fell < 12 * symbol_cycles) begin
+      report_error($sformatf("stall %0d: node TREADY was low for %0d cycles at the end, not %0d (TVALID %b)", number,
+                             fell < 0 ? 0 : start + length - fell, 12 * symbol_cycles, s_axis_node_tvalid));
+      sink_stalled = 1'b0;
+      return;
+    end
+
+    // Release it and wait for the node stream to move again
+    sink_stalled = 1'b0;
+    for (int waited = 0; waited < 20_000 && rose < 0; waited++) begin
+      @(posedge clk);
+      if (s_axis_node_tready === 1'b1)
+        rose = cycle;
+    end
+    if (rose < 0) begin
+      report_error($sformatf("stall %0d: node TREADY stayed low for 20000 cycles after the release", number));
+      return;
+    end
+    progress($sformatf("stall %0d: code TREADY low for %0d cycles, %0d node beats taken", number, length, beats));
+    progress($sformatf("stall %0d: node TREADY low from cycle %0d of the stall until %0d cycles after the release",
+                       number, fell - start, rose - start - length));
+    progress($sformatf("stall %0d: node TREADY low for %0d cycles in all", number, rose - fell));
+    repeat (release_cycles) @(posedge clk);
   endtask
 
   // Read registers at random while other traffic runs
@@ -1947,7 +2024,7 @@ module gec_tb;
 
   // Load each case over the last one's tables, clearing the error bits between
   task automatic run_corner_cases();
-    string names [6] = '{"saturate", "bias", "flat", "carry", "early", "excess"};
+    string names [7] = '{"saturate", "bias", "flat", "carry", "early", "excess", "long_level"};
     foreach (names[index]) begin
       if (index == 0) begin
         bring_up(names[index], 1'b0);
@@ -1957,6 +2034,7 @@ module gec_tb;
         load_tables(1'b0);
       end
       enable_encoder("enable");
+      progress_every = (subtree_count + 3) / 4;
       encode(0, subtree_count, names[index]);
       check_counters(1'b1, case_errors, names[index]);
       disable_encoder("disable");
@@ -1985,13 +2063,22 @@ module gec_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("lanes=%d", lanes))
+      lanes = 64;
+    case (lanes)
+      64: symbol_cycles = CYCLES_PER_SYMBOL_LIMIT;
+      32: symbol_cycles = CYCLES_PER_SYMBOL_32_LANES;
+      16: symbol_cycles = CYCLES_PER_SYMBOL_16_LANES;
+      default: abort_run($sformatf("no figure for an array of %0d lanes", lanes));
+    endcase
     stream_state = seeded(32'h0000_0001);
     sink_state = seeded(32'h0000_0002);
     ready_state = seeded(32'h0000_0003);
     axil_state = seeded(32'h0000_0004);
     test_state = seeded(32'h0000_0005);
     #0;
-    progress($sformatf("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns));
+    progress($sformatf("test %s, seed %0d, clk period %0.3f ns, %0d lanes at %0d cycles a symbol", test, seed, period_ns,
+                       lanes, symbol_cycles));
 
     case (test)
       "workload": run_workload();
