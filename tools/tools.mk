@@ -8,6 +8,9 @@ PNR_RUN = laypnr -exit -no_init -no_splash
 
 # Simulation and equivalence
 SIM_RUN = poppy
+
+# A build of a testbench that takes Verilator's options (scripts/lanes.sh)
+SIM_VERILATE = $(SIM_RUN) verilate
 EQUIV_RUN = eqcheck
 
 # Short simulations: $(call sim_rtl,TOP,FILE_LIST,PLUSARGS), sim_netlist alike
