@@ -305,9 +305,8 @@ model:
 	python3 model/gec_model.py --self-test --check
 
 # Continuous integration: the model, the workload at L = 32 and 16, the flow
-# at full size to GDS,
-# the early constraint check, the layout checks of the sign-off command, and
-# the short checks of the routed netlist. A miss that signoff/pending lists
+# at full size to GDS, the early constraint check, the layout checks of the
+# sign-off command, and the short checks of the routed netlist. A miss that signoff/pending lists
 # leaves the verdict open and the run passing.
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants,size,structure,placement,macros,grid,routing,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions
 ci:
@@ -325,29 +324,129 @@ ci:
 	$(MAKE) --no-print-directory checks
 	@echo "ci: all passed"
 
-# Whole sign-off run of the routed block and the short checks, outside CI
-signoff: layout
-	signoff run signoff/gec.toml -D build=$(BUILD) --out $(BUILD)/signoff/gec
+# Whole sign-off run of the routed block, the short checks and the view
+# checks, outside CI
+# The views are built first, so that the sign-off run compares those in
+# views/ with them. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+signoff: layout views
+	signoff run signoff/gec.toml -D build=$(BUILD) --out $(BUILD)/signoff/gec $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory views_check
 
 # Hand-off views, outside CI
-# Each corner's timing model and parasitics are written in a session of their
-# own. The SDC goes out as the functional constraints with a note on clocks.
+# The constraints are written for each mode and corner, and the timing model
+# and parasitics for each corner, every one in a session of its own. The
+# abstract and the models are committed under views/, which views_update
+# refreshes from a build, so that a whole sign-off run compares them with
+# the ones just built.
 VIEWS := $(RESULTS)/views
-VIEW_FILES := gec.lef gec_ss.lib gec_ff.lib gec_ss.spef gec_ff.spef gec.v gec.gds gec.sdc
+VIEW_MODES := func shift
+VIEW_CORNERS := ss ff
+COMMITTED_VIEWS := gec.lef gec_ss.lib gec_ff.lib
+VIEW_FILES := $(COMMITTED_VIEWS) gec.v gec.gds $(foreach corner,$(VIEW_CORNERS),gec_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),gec_$(mode)_$(corner).sdc))
 
-.PHONY: views
-views: $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.gds
+# Run one view script with its log, its runtime and the variables given
+define view_stage
+	echo "== $(1) $(2)"; \
+	start=$$(date +%s.%N); \
+	$(2) $(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1)_$(3).log; \
+	awk -v name=$(1)_$(3) -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%-18s %8.1f s\n", name, end - start }' >> $(REPORTS)/runtime.txt
+endef
+
+.PHONY: views views_check views_faults views_update
+views: $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.gds $(RESULTS)/final.spef $(RESULTS)/final.def
 	@mkdir -p $(VIEWS) $(LOGS)
-	@for corner in ss ff; do \
-	    echo "== views $$corner"; \
-	    VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	@rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	@for mode in $(VIEW_MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	        $(call view_stage,views_sdc,VIEW_MODE=$$mode VIEW_CORNER=$$corner,$${mode}_$$corner); \
+	    done; \
+	done
+	@for corner in $(VIEW_CORNERS); do \
+	    $(call view_stage,views,VIEW_CORNER=$$corner,$$corner); \
 	done
 	cp $(RESULTS)/final.v $(VIEWS)/gec.v
 	cp $(RESULTS)/final.gds $(VIEWS)/gec.gds
-	@{ echo '# Copy of $(SDC_FILE). Set ::clock_tree_built to 1 before reading it to propagate the clocks.'; \
-	   cat $(SDC_FILE); } > $(VIEWS)/gec.sdc
 	@for file in $(VIEW_FILES); do \
 	    test -s $(VIEWS)/$$file || { echo "views: $$file missing or empty"; exit 1; }; \
 	done
 	@echo "views: all written to $(VIEWS)"
+
+# Checks of the views
+# OpenSTA reads the constraints and the timing models with the sign-off
+# command off its path, and the place and route tool reads the abstract.
+VIEW_CHECKS := $(CHECKS)/views
+STA_RUN = env PATH=$(abspath $(VIEW_CHECKS))/bin:/usr/bin:/bin VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) \
+    sta -no_init -no_splash -exit
+
+# Run one check into its log and note it in $$failed unless it ends with a pass
+define view_check
+	echo "== views_check $(1)"; \
+	start=$$(date +%s); \
+	if $(2) > $(VIEW_CHECKS)/$(1).log 2>&1 && grep -qE '^[a-z_]+: .*passed$$' $(VIEW_CHECKS)/$(1).log; then \
+	    result=passed; \
+	else \
+	    result=FAILED; \
+	    failed="$$failed $(1)"; \
+	fi; \
+	grep -E '^([a-z_]+:|Error)' $(VIEW_CHECKS)/$(1).log || true; \
+	echo "== views_check $(1) $$result in $$(( $$(date +%s) - start )) s"
+endef
+
+views_check: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	@mkdir -p $(VIEW_CHECKS)/bin
+	@ln -sf $$(command -v sta) $(VIEW_CHECKS)/bin/sta
+	@failed=""; \
+	for corner in $(VIEW_CORNERS); do \
+	    rm -f $(VIEW_CHECKS)/reference_func_$$corner.rpt; \
+	    $(call view_check,reference_func_$$corner,env VIEW_MODE=func VIEW_CORNER=$$corner $(STA_RUN) flow/sdc_reference.tcl); \
+	done; \
+	for mode in $(VIEW_MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	        $(call view_check,sdc_$${mode}_$$corner,env VIEW_MODE=$$mode VIEW_CORNER=$$corner $(STA_RUN) flow/check_sdc.tcl); \
+	    done; \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+	    $(call view_check,liberty_$$corner,env VIEW_CORNER=$$corner $(STA_RUN) flow/check_liberty.tcl); \
+	done; \
+	$(call view_check,lef,$(PNR_RUN) flow/check_lef.tcl); \
+	cat $(VIEW_CHECKS)/liberty_*.txt > $(REPORTS)/views_liberty.rpt; \
+	if [ -n "$$failed" ]; then \
+	    echo "views_check: failed:$$failed"; \
+	    exit 1; \
+	fi; \
+	echo "views_check: all passed"
+
+# Each check must fail, with its own message, on a view with one fault
+VIEW_FAULTS := pin_moved obstruction_missing node_delay wrong_clock wrong_corner
+
+views_faults: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	@mkdir -p $(VIEW_CHECKS)/bin $(VIEW_CHECKS)/faults
+	@ln -sf $$(command -v sta) $(VIEW_CHECKS)/bin/sta
+	python3 tests/views/make_faults.py $(VIEWS) $(VIEW_CHECKS)/faults
+	@failed=""; \
+	faults=$(VIEW_CHECKS)/faults; \
+	$(call view_check,fault_pin_moved,env VIEW_LEF=$$faults/pin_moved.lef $(PNR_RUN) flow/check_lef.tcl); \
+	$(call view_check,fault_obstruction_missing,env VIEW_LEF=$$faults/obstruction_missing.lef $(PNR_RUN) flow/check_lef.tcl); \
+	$(call view_check,fault_node_delay,env VIEW_MODE=func VIEW_CORNER=ss VIEW_SDC=$$faults/node_delay.sdc $(STA_RUN) flow/check_sdc.tcl); \
+	$(call view_check,fault_wrong_clock,env VIEW_CORNER=ss VIEW_LIB=$$faults/wrong_clock.lib $(STA_RUN) flow/check_liberty.tcl); \
+	$(call view_check,fault_wrong_corner,env VIEW_CORNER=ss VIEW_LIB=$(VIEWS)/gec_ff.lib $(STA_RUN) flow/check_liberty.tcl); \
+	missed=""; \
+	for fault in $(VIEW_FAULTS); do \
+	    case " $$failed " in \
+	        *" fault_$$fault "*) grep -qE '^check_[a-z]+: FAIL ' $(VIEW_CHECKS)/fault_$$fault.log || missed="$$missed $$fault";; \
+	        *) missed="$$missed $$fault";; \
+	    esac; \
+	done; \
+	if [ -n "$$missed" ]; then \
+	    echo "views_faults: not caught:$$missed"; \
+	    exit 1; \
+	fi; \
+	echo "views_faults: every fault caught"
+
+# Copy the abstract and the timing models of a build to views/
+views_update: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/

@@ -456,8 +456,9 @@ changed.
      - 
    * - SPEF, SS and FF
      - parasitics of the routed block
-     - The kit has one set of extraction rules, so both files carry the same
-       wire values.
+     - The kit has one set of extraction rules, so ``gec_ss.spef`` and
+       ``gec_ff.spef`` carry the same wire values. Read either one with each
+       corner's libraries.
    * - SDC, functional and scan shift, each at SS and FF
      - the block's constraints as the timer read them on the routed layout
      - Every number is written out in plain form, with no script to source.
@@ -471,6 +472,45 @@ so a change in the block that changes them shows as a failure there.
 ``make views_check`` reads every view back and checks it against the routed
 layout. Any power figure that includes the SRAMs rests on the estimate given
 under Power.
+
+Timing models
+-------------
+
+Time the block with the same 5% derate on cell delays that you give every
+other cell. The models' clock-to-output arcs are nominal, and their setup and
+hold arcs already contain the block's derates, which a cell delay derate
+does not reach. With that derate and the budgets of Port timing around it,
+each model gives the block's own port slack within 3.5 ps at SS and FF.
+Without it, on an earlier layout, the outputs came out 10 to 26 ps better
+than the block, in setup and in hold.
+
+The models are written with ``scan_en`` held at 0, so ``scan_en`` has no
+arc. Hold it at 0 in functional timing. The address bits 1:0 of
+``s_axil_awaddr`` and ``s_axil_araddr`` have no arc either, because the block
+never reads them. The ``clk`` pin carries its whole port net, 12.7 fF, as
+one capacitance, so a driver into it is about 3 ps slower than into the real
+wire. ``clk`` ports therefore come out about 3 ps off in the model, inputs
+better and outputs worse in setup.
+
+Constraints
+-----------
+
+Each SDC gives the port delays as plain numbers from the edge at the clock
+port. They add the budgets of Port timing to the clock arrival at the
+register nearest the mean, which the file header names with its early and
+late arrival. Inputs count from the late arrival for setup and the early
+one for hold, and outputs from the early arrival for setup and the late one
+for hold. The block's own timing, which names that register as a reference
+pin, credits clock reconvergence between it and the launching register. A
+capture register in the chip does not share that path, so the output slack
+with these files is lower than the block's own by up to 26 ps at SS
+(``s_axil_*``), 17 ps (``m_axis_code_*``), 14 ps (``scan_out``) and 8 ps
+(``s_axis_node_tready``).
+
+OpenSTA passes no clock through a clock gate whose test enable is held at 1.
+With ``gec_shift_*.sdc`` it therefore leaves the registers behind the clock
+gates untimed (14,326 unconstrained endpoints at SS), so check scan shift
+with a timer that passes the clock there.
 
 Not yet checked
 ===============

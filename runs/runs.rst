@@ -148,3 +148,13 @@ marked, from the flow's extracted timing or the sign-off command.
      - 
      - 
      - 288 and 576 cycles a symbol
+   * - 014
+     - layout of 306b1e7
+     - hand-off views and their checks
+     - +20.9 (OpenSTA)
+     - 0
+     - 31.2 / 
+     - 
+     - 
+     - 59,568
+     - views within 3.6 ps

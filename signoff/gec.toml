@@ -85,3 +85,13 @@ build = "make build/gec/placed.odb"
 command = "make scan_sim NETLIST=build/gec/placed.v"
 says = "16 chains failed"
 needs = ["$build/gec/*.odb", "$build/gec/*.v"]
+
+# Committed hand-off views, written by make views and copied into views/ by
+# make views_update
+[[rebuilt]]
+committed = "views/gec.lef"
+built = "$build/gec/views/gec.lef"
+
+[[rebuilt]]
+committed = "views/gec_*.lib"
+built = "$build/gec/views/gec_*.lib"
