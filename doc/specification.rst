@@ -413,15 +413,68 @@ The sum is about 160n + 180, which leaves about 420 cycles of margin.
 Clock gating
 ------------
 
-Clock gates sit on each lane group, on each drain chain and on the
-probability unit and range coder together, seven in all. A lane group's gate
-opens with the first row of a block that uses the group and stays open until
-the last row has reached the accumulators, so the window follows the data
-through the lane pipeline. A drain chain's gate is open while the chain holds
-data, which keeps chain 1 shifting while groups 2 and 3 are idle. The coder's
-gate opens a fixed number of cycles (at least four) before logits flow and
-stays open while the probability unit or the coder has work. Every gate is
-open while its domain is in reset, and its test enable is ``scan_en``.
+Seven clock gates stop the core clock where a unit has nothing to do: one on
+each lane group, one on each drain chain, and one shared by the probability
+unit and the range coder. Each is an ASAP7 ICG cell behind the clock-gate
+wrapper. Every enable is formed from register outputs, and the cell latches it
+while clk is low, so a gated clock gives an edge exactly when its enable was
+high during the cycle before that edge.
+
+The table counts clk edges. For the array, edge 0 is the edge at which a
+weight SRAM reads the row. For the coder, it is the edge at which the
+probability unit takes the first logit of a symbol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 26 22 14
+
+   * - Gated clock
+     - Drives
+     - Runs
+     - Stopped
+     - Edges against the schedule
+   * - lane group g (0 to 3)
+     - the group's activation and row-flag copies, and the weight,
+       activation, product and accumulator registers of its 16 lanes
+     - while a row that uses the group travels from its SRAM read into the
+       accumulators. Groups 0 and 1 take every row, and groups 2 and 3 take
+       the output rows only.
+     - between rows. Groups 2 and 3 stop for 29 edges of every full slot,
+       while the hidden rows are read, and all four stop when the array is
+       idle.
+     - 0 to 3 after each read of weight SRAM g
+   * - drain chain k (0, 1)
+     - the load flags and the result registers of lanes 32k to 32k+31
+     - from the load of a pass's sums until its 32 results have shifted out.
+       Chain 0 takes hidden and output passes, and chain 1 takes output
+       passes only.
+     - between drains. Chain 1 stops for 29 edges of every full slot, while
+       the hidden outputs drain through chain 0.
+     - 2 to 36 after the read of the pass's row 31
+   * - probability unit and range coder
+     - the probability unit with its bias SRAM, result queue and credit
+       count, and the range coder
+     - from 8 edges before a symbol's first logit arrives until the symbol's
+       last code byte has been taken by the packer. It also runs for the
+       edge that starts a symbol or writes the bias table, and while a
+       symbol is being popped or a code byte is held.
+     - while no logit is due and both units are empty. When nothing else is
+       in flight, it is stopped from the edge at which a packet's TLAST beat
+       leaves the block.
+     - from -8, to at least 9 after the symbol's last logit
+
+In a sustained run, groups 0 and 1, chain 0 and the coder clock never stop.
+
+Every gate is open while its domain is in reset. Each enable includes the
+inverted core reset, so each gated clock gives every edge from e3 to f2 of a
+core reset (e1 and f1 as in *gec interface*, section Resets), and the
+registers behind the gates are cleared together with the rest of the core. In
+shift mode ``scan_en`` opens every gate through its test enable.
+
+The clock-gate bench (``tests/gec_gate_tb.sv``) follows each gated clock edge
+by edge against this table, through idle gaps, subtrees of one, three and
+nine bytes (hidden-only, output-only and full slots), bias writes, a held code
+stream and a core reset.
 
 Probability unit and range coder
 ================================

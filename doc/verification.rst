@@ -8,7 +8,12 @@ without reading the RTL. It compares every code byte, TKEEP and TLAST with the
 reference model's expected output in ``tests/cases``, and the status and
 counters with the model's totals. The sign-off command runs its twelve runs on
 the RTL, on the synthesized and on the routed netlist from random start
-states, and draws mutants from the RTL. The project's own checks cover what
+states, and draws mutants from the RTL. Two benches of the project's own run
+on the RTL beside it and count for coverage and mutants: the clock-gate bench
+(``tests/gec_gate_tb.sv``) follows every gated clock inside the block edge by
+edge, and the queue bench (``tests/gec_queue_tb.sv``) checks that a one-byte
+subtree after an idle gap of 0 to 23 cycles always closes with the same code
+beats at the same cycles. The project's own checks cover what
 the sign-off command does not: the scan shift through every chain, the
 four-state reset, the database and scan targets, and equivalence with the
 synthesis tool's own prover.
@@ -128,17 +133,24 @@ without optimization.
 Known weaknesses
 ================
 
-* Three mutants survive (run 008). Two hold a clock gate's enable at 1,
-  which changes only power. One inverts the decrement of the symbol queue's
-  occupancy count, whose full state the schedule never reaches, because the
-  probability unit pops a symbol when its first logit arrives. A fourth,
+* The main testbench alone leaves three mutants alive, and the release bars
+  count only it (93.3% and 95.0%). Two hold a clock gate's enable at 1, which
+  changes only power. They are caught by the clock-gate bench, which follows
+  every gated clock inside the block against *gec specification* (Clock
+  gating). The third inverts the decrement of the symbol queue's occupancy
+  count. It is caught by the queue bench, because the wrong count stalls the
+  context unit at times that depend on how long the block was idle, so the
+  latency of a one-byte subtree changes with the idle gap before it. No test
+  reaches the queue's full state itself, and a proof that it cannot be
+  reached (SymbiYosys with PDR on the context unit, MAC array and coder path)
+  gave no answer within 6 minutes, so that claim stands unproved. A fourth,
   which dropped the input and node-queue idle terms from the stop condition,
-  survived runs 005 and 007 and is now caught by ``test=latency``, which clears ENABLE
-  at 33 offsets around the acceptance of a subtree's only beat and checks on
-  every STATUS read that RUNNING = 0 implies IDLE = 1.
-* The testbench sees only the ports. That every logit reaches the probability
-  unit once per symbol is shown by bit-exact codes over all symbol values, not
-  by a count inside the block.
+  survived runs 005 and 007 and is now caught by ``test=latency``, which
+  clears ENABLE at 33 offsets around the acceptance of a subtree's only beat
+  and checks on every STATUS read that RUNNING = 0 implies IDLE = 1.
+* The main testbench sees only the ports. That every logit reaches the
+  probability unit once per symbol is shown by bit-exact codes over all symbol
+  values, not by a count inside the block.
 * Bytes past entry 2048 of a level are checked in one subtree of
   ``test=corner_cases``, whose level 4 holds 2,056 bytes. Three of its bytes
   around the limit have children, and two short subtrees follow it. Longer

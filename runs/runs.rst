@@ -158,3 +158,13 @@ marked, from the flow's extracted timing or the sign-off command.
      - 
      - 59,568
      - views within 3.6 ps
+   * - 015
+     - working tree after 2e7f8b6
+     - function checks with the clock-gate and queue benches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 30 of 30, 20 of 20

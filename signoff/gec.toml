@@ -52,6 +52,18 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every access is a whole 32-bit word, so the register block ignores address bits 1:0 as the interface specification states"
 
+# Benches of the project's own on the RTL, counted by coverage and mutants
+# The clock-gate bench follows every gated clock inside the block, which the
+# main testbench, seeing only the ports, cannot. The queue bench measures the
+# latency of a one-byte subtree after idle gaps of 0 to 23 cycles.
+[[extra_bench]]
+top = "gec_gate_tb"
+files = ["tests/gec_gate_tb.sv"]
+
+[[extra_bench]]
+top = "gec_queue_tb"
+files = ["tests/gec_queue_tb.sv"]
+
 # Faults of this design
 # The layout faults rerun only the stages from the patched script to
 # legalization, then check the placed database or netlist.
