@@ -168,3 +168,13 @@ marked, from the flow's extracted timing or the sign-off command.
      - 
      - 
      - mutants 30 of 30, 20 of 20
+   * - 016
+     - clean clone of 2f74842
+     - release: make signoff, --release, views
+     - +25.9
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 59,568
+     - 9,687 cells, 65.96%
