@@ -223,7 +223,7 @@ CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
 CHECKS := $(RESULTS)/checks
 SIM_MODELS := $(CHECKS)/models
 SIM_SRAMS := $(addprefix $(SIM_MODELS)/,fakeram7_2048x39.v fakeram7_256x256.v fakeram7_256x32.v fakeram_256x128.v) tb/models/fakeram7_64x256.v
-CHECK_TARGETS := check_database supply_check scan_sim reset_sim equiv
+CHECK_TARGETS := check_database supply_check scan_sim reset_sim equiv queue_proof
 
 .PHONY: checks check_database scan_sim reset_sim reset_sim_rtl reset_sim_netlist equiv
 
@@ -273,6 +273,18 @@ equiv: $(NETLIST) $(RESULTS)/synth_stages
 	@mkdir -p $(CHECKS)
 	@echo "== equiv $(NETLIST)"
 	$(EQUIV_CHECK) $(NETLIST) $(RESULTS)/synth_stages $(CHECKS)/equiv $(RTL) 2>&1 | tee $(CHECKS)/equiv.log
+
+# Prove that a full symbol queue implies a full context FIFO, and see the
+# proof fail on a claim one symbol tighter, so that it reads the real logic
+PROOF := $(RESULTS)/proof
+.PHONY: queue_proof
+queue_proof:
+	@mkdir -p $(PROOF)
+	@echo "== queue_proof"
+	cd tests/proof && sby -f -d $(abspath $(PROOF))/claim gec_queue_space.sby claim
+	cd tests/proof && ! sby -f -d $(abspath $(PROOF))/false_claim gec_queue_space.sby false_claim
+	@grep -q 'failed assertion' $(PROOF)/false_claim/logfile.txt
+	@echo "queue_proof: claim proved, false claim refuted"
 
 # Run every short check, then fail if any of them failed
 checks:

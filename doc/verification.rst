@@ -138,12 +138,19 @@ Known weaknesses
   changes only power. They are caught by the clock-gate bench, which follows
   every gated clock inside the block against *gec specification* (Clock
   gating). The third inverts the decrement of the symbol queue's occupancy
-  count. It is caught by the queue bench, because the wrong count stalls the
-  context unit at times that depend on how long the block was idle, so the
-  latency of a one-byte subtree changes with the idle gap before it. No test
-  reaches the queue's full state itself, and a proof that it cannot be
-  reached (SymbiYosys with PDR on the context unit, MAC array and coder path)
-  gave no answer within 6 minutes, so that claim stands unproved. A fourth,
+  count. It is caught by the queue bench, because the wrong count runs down
+  in idle cycles and holds node intake back one cycle in eight, so the
+  latency of a one-byte subtree changes with the idle gap before it (275
+  edges instead of 274 at a gap of 6). No code byte changes. The queue's
+  full state itself cannot be reached: ``make queue_proof`` proves by
+  k-induction (SymbiYosys, ``tests/proof``, about 4 s) that at most two
+  symbols have left the context FIFO and not the symbol queue, so a full
+  symbol queue implies a full context FIFO. The proof frees the SRAM data,
+  the range coder's outputs, the node stream, table writes and reset, holds
+  ``scan_en`` at 0 at L = 64, and clocks the registers behind the coder's
+  gate as registers with the gate's enable, which is exact because that
+  enable comes only from registers. It fails, as it must, on a claim one
+  symbol tighter and on a copy of the RTL with the mutant in it. A fourth,
   which dropped the input and node-queue idle terms from the stop condition,
   survived runs 005 and 007 and is now caught by ``test=latency``, which
   clears ENABLE at 33 offsets around the acceptance of a subtree's only beat

@@ -39,8 +39,22 @@ Each bench fails on the mutants that it catches, which is the bad input it
 was written for. A release run counts only the main testbench, where the
 figures stay at 93.3% and 95.0%, above the bars.
 
-The queue bench catches the count mutant through its effect on latency, not
-by filling the queue: no test reaches the symbol queue's full state. A
-SymbiYosys proof (PDR) that the full state cannot be reached while the
-context FIFO has space, run on the context unit, MAC array and coder path,
-gave no answer within 6 minutes and is not committed.
+The queue bench catches the count mutant through its effect on latency
+(275 edges instead of 274 after an idle gap of 6), not by filling the queue.
+The full state cannot be reached: ``make queue_proof`` proves by k-induction
+(SymbiYosys with Yices, depth 48, ``tests/proof``) that at most two symbols
+have left the context FIFO and not yet the symbol queue, so a full symbol
+queue implies a full context FIFO and the queue's own space check never
+decides. The assumptions are listed in *gec verification notes*.
+
+.. code-block:: text
+
+   SBY [claim] summary: successful proof by k-induction.
+   SBY [claim] DONE (PASS, rc=0)
+   SBY [false_claim] summary: failed assertion gec_queue_space._witness_.check_4270 at gec_queue_space.sv:195.13-195.50
+   SBY [false_claim] DONE (FAIL, rc=2)
+
+The false claim (at most one such symbol) fails at step 45, and the claim
+fails at step 4 on a copy of the RTL with the mutant in it. Each task takes
+about 4 s. An earlier attempt with PDR and no helper invariants gave no
+answer within 6 minutes.
