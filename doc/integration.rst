@@ -9,8 +9,8 @@ stream leaves on the east edge, and AXI4-Lite, the clocks, the resets and scan
 are on the north edge. The ports and registers are specified in
 *gec interface*.
 
-The figures below come from release run 016: the routed layout of commit
-2f74842 (release 1.0) and its whole sign-off run, which gave SIGNOFF PASS
+The figures below come from release run 018: the routed layout of commit
+5d3d23b (release 1.0) and its whole sign-off run, which gave SIGNOFF PASS
 with ``--release``. The layout equals that of commit a53a498 (run 011).
 
 Outline and pins
@@ -331,7 +331,7 @@ above it add, so the chip keeps only the share that the block leaves.
    :widths: 16 28 28 28
 
    * - Rail
-     - Block drop, sign-off run 016
+     - Block drop, sign-off run 018
      - Worst point (um)
      - Left to the chip
    * - VDD
@@ -344,7 +344,7 @@ above it add, so the chip keeps only the share that the block leaves.
      - 1.69% (11.8 mV)
 
 The drop was computed at the typical corner (0.7 V, so 3% is 21 mV) with the
-power of the sustained workload (121.7 mW in sign-off run 016), fed from the
+power of the sustained workload (121.7 mW in sign-off run 018), fed from the
 bump grid below.
 
 .. list-table::
@@ -414,7 +414,7 @@ layout of release 1.0, 13,063 flops in all.
 Every scan flop (SDFH) has only an inverting output (QN), and each stage
 shifts the inverted value on. A bit therefore leaves a chain of odd length
 inverted and a chain of even length true. The scan shift simulation of run
-016 shifted patterns through every chain of the routed netlist with these
+018 shifted patterns through every chain of the routed netlist with these
 lengths and polarities. No chain crosses between the clocks, so the chains
 need no lockup latch.
 
@@ -525,7 +525,7 @@ run.
   chip's own grid, package and bumps have not been analysed.
 * The SRAMs' timing rests on typical-only models and their power on the
   estimate above.
-* The DRC deck of sign-off run 016 ran on 107 of the die's 532 windows of
+* The DRC deck of sign-off run 018 ran on 107 of the die's 532 windows of
   10 um, with the SRAMs taken as their LEF pins.
 * Scan capture has not been checked, and no fault coverage has been
   measured.

@@ -11,7 +11,8 @@ On a clean clone of commit 2f74842, from an empty build folder:
    (848 s);
 3. ``make views`` and ``make views_faults`` (41 s).
 
-Every step passed. The layout is the same as run 011's at the fixed outline
+Every step passed. The release was made again as run 018 on commit 5d3d23b,
+after the symbol-queue proof joined the short checks. The layout is the same as run 011's at the fixed outline
 (equal route summary and sign-off figures), and ``runs/signoff.csv`` came out
 unchanged.
 

@@ -188,3 +188,13 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 59,568
      - 9,687 cells
+   * - 018
+     - clean clone of 5d3d23b
+     - release: make signoff, --release, views
+     - +25.9
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 59,568
+     - 9,687 cells, 65.96%
