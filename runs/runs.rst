@@ -198,3 +198,13 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router, 0 deck beyond stock
      - 59,568
      - 9,687 cells, 65.96%
+   * - 019
+     - commit ee72972
+     - CI: L = 32 and 16, route, GDS, 19 sign-off checks, short checks
+     - +25.9
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router
+     - 59,568
+     - 9,687 cells
