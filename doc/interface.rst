@@ -338,6 +338,12 @@ Registers
      - read only
      - 0
      - code beats transferred with TLAST
+   * - 0x001C
+     - CODE_STALLS
+     - read only
+     - 0
+     - clk cycles in which ``m_axis_code_tvalid`` is 1 and
+       ``m_axis_code_tready`` is 0 (release 1.1)
 
 CTRL and SHIFTS are cleared by the AXI reset, and CTRL.ENABLE is also held at
 0 during a core reset. STATUS and the counters are cleared by the core reset
@@ -395,6 +401,13 @@ stays set.
 The counters are 32 bits wide and wrap. A read returns their value at one clk
 edge between the address handshake and the response.
 
+CODE_STALLS appears in release 1.1. In release 1.0 the address 0x001C is
+unmapped, so a read or a write there completes with SLVERR. The count is taken
+from a stall bit that is registered at the output slice and registered again
+beside the counter, as the transfer counts are. A stall sampled at one clk edge
+is in CODE_STALLS after the second edge that follows, so a read can leave out
+the stalls of the last two cycles before the edge that it reads.
+
 Accesses that need the core
 ---------------------------
 
@@ -433,8 +446,8 @@ Accesses that need the core
      - SLVERR
      - SLVERR
 
-The unmapped addresses are 0x001C to 0x1FFF, 0x8800 to 0x8FFF and 0x9400 to
-0xBFFF.
+The unmapped addresses are 0x0020 to 0x1FFF, 0x8800 to 0x8FFF and 0x9400 to
+0xBFFF (0x001C to 0x1FFF in release 1.0).
 
 Table windows
 =============

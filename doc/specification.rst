@@ -514,6 +514,25 @@ bytes takes one cycle a byte, and because a symbol adds at most three bytes
 the result queue absorbs such a run. The packer fills 64-bit beats and hands
 them to the output register slice at the east edge.
 
+Counters
+========
+
+The transfer counters are summed in the core control, but their sources sit
+at the block's edges. The node input and the output slice each register one
+figure a cycle (the bytes of an accepted node beat, the bytes of a transferred
+code beat, a transfer with TLAST). The core control registers each figure
+again beside its counter and adds it, so a transfer sampled at one clk edge is
+in its counter after the second edge that follows. The counters are 32 bits
+wide, wrap, and are cleared by the core reset only.
+
+Release 1.1 adds CODE_STALLS. The output slice registers one stall bit, which
+is 1 after each clk edge at which ``m_axis_code_tvalid`` is 1 and
+``m_axis_code_tready`` is 0. The core control registers the bit again and
+adds it to a 32-bit counter, exactly as it does for the transfer counts. The
+stall bit is the only new load on ``m_axis_code_tready``, one gate in front of
+one flop, because that input is already the most critical path of the block
+(see Budgets, coded stream).
+
 Clocks
 ======
 
@@ -876,7 +895,8 @@ Budgets
    * - Coded stream
      - 340 ps inside
      - 727 - 365 - 22, in which ``m_axis_code_tready`` must reach the 74
-       load enables of the output slice (64 data, 8 keep, last, valid)
+       load enables of the output slice (64 data, 8 keep, last, valid), and
+       from release 1.1 the gate in front of the stall bit
    * - AXI4-Lite
      - 632 ps inside
      - 1454 - 800 - 22
