@@ -204,23 +204,27 @@ layout: route gds picture paths
 
 # Supply points of the drop analysis, from the outline, the mesh and the bumps
 .PHONY: supply_points supply_check
+LAYOUT_DEF ?= $(RESULTS)/final.def
+CHECKS ?= $(RESULTS)/checks
 supply_points:
 	python3 scripts/supply_points.py --out signoff/gec_supply.toml
 
 # Check the committed points against the settings and the routed straps
-supply_check: $(RESULTS)/final.def
-	@mkdir -p $(RESULTS)/checks
-	python3 scripts/supply_points.py --out $(RESULTS)/checks/gec_supply.toml --check $(RESULTS)/final.def
-	@cmp -s <(grep -v '^#' signoff/gec_supply.toml) <(grep -v '^#' $(RESULTS)/checks/gec_supply.toml) || \
+supply_check: $(LAYOUT_DEF)
+	@mkdir -p $(CHECKS)
+	python3 scripts/supply_points.py --out $(CHECKS)/gec_supply.toml --check $(LAYOUT_DEF)
+	@cmp -s <(grep -v '^#' signoff/gec_supply.toml) <(grep -v '^#' $(CHECKS)/gec_supply.toml) || \
 	    { echo "supply_check: signoff/gec_supply.toml is stale, run make supply_points"; exit 1; }
 
 # Short checks
 # NETLIST and DATABASE name the last stage of the flow. Give them on the
-# command line to check another stage.
+# command line to check another stage, and with the RTL, stages and chains
+# that go with it to check the ECO.
 NETLIST ?= $(RESULTS)/final.v
 DATABASE ?= $(RESULTS)/final.odb
 CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
-CHECKS := $(RESULTS)/checks
+CHECK_RTL ?= $(RTL)
+STAGES ?= $(RESULTS)/synth_stages
 SIM_MODELS := $(CHECKS)/models
 SIM_SRAMS := $(addprefix $(SIM_MODELS)/,fakeram7_2048x39.v fakeram7_256x256.v fakeram7_256x32.v fakeram_256x128.v) tb/models/fakeram7_64x256.v
 CHECK_TARGETS := check_database supply_check scan_sim reset_sim equiv queue_proof
@@ -257,7 +261,7 @@ reset_sim: reset_sim_rtl reset_sim_netlist
 reset_sim_rtl: $(SIM_MODELS)/cells.v
 	@mkdir -p $(CHECKS)/reset_sim_rtl
 	@echo "== reset_sim_rtl"
-	@printf '%s\n' $(SIM_SRAMS) tb/models/ICGx1_ASAP7_75t_L.v $(RTL) tests/gec_reset_tb.sv > $(CHECKS)/reset_sim_rtl/files.f
+	@printf '%s\n' $(SIM_SRAMS) tb/models/ICGx1_ASAP7_75t_L.v $(CHECK_RTL) tests/gec_reset_tb.sv > $(CHECKS)/reset_sim_rtl/files.f
 	$(call sim_rtl,gec_reset_tb,$(CHECKS)/reset_sim_rtl/files.f) 2>&1 | tee $(CHECKS)/reset_sim_rtl/reset_sim.log
 	@grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(CHECKS)/reset_sim_rtl/reset_sim.log
 
@@ -269,10 +273,10 @@ reset_sim_netlist: $(NETLIST) $(SIM_MODELS)/cells.v
 	@grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(CHECKS)/reset_sim_netlist/reset_sim.log
 
 # Prove the last netlist equal to the RTL
-equiv: $(NETLIST) $(RESULTS)/synth_stages
+equiv: $(NETLIST) $(STAGES)
 	@mkdir -p $(CHECKS)
 	@echo "== equiv $(NETLIST)"
-	$(EQUIV_CHECK) $(NETLIST) $(RESULTS)/synth_stages $(CHECKS)/equiv $(RTL) 2>&1 | tee $(CHECKS)/equiv.log
+	$(EQUIV_CHECK) $(NETLIST) $(STAGES) $(CHECKS)/equiv $(CHECK_RTL) 2>&1 | tee $(CHECKS)/equiv.log
 
 # Prove that a full symbol queue implies a full context FIFO, and see the
 # proof fail on a claim one symbol tighter, so that it reads the real logic
@@ -318,9 +322,11 @@ model:
 
 # Continuous integration: the model, the workload at L = 32 and 16, the flow
 # at full size to GDS, the early constraint check, the layout checks of the
-# sign-off command, and the short checks of the routed netlist. A miss that signoff/pending lists
+# sign-off command, and the short checks of the routed netlist, for release
+# 1.0 and then for the ECO of release 1.1. A miss that signoff/pending lists
 # leaves the verdict open and the run passing.
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants,size,structure,placement,macros,grid,routing,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions
+SIGNOFF_ECO_CI_CHECKS := $(SIGNOFF_CI_CHECKS),frozen,goals
 ci:
 	@echo "== ci: model"
 	$(MAKE) --no-print-directory model
@@ -334,17 +340,37 @@ ci:
 	signoff run signoff/gec.toml -D build=$(BUILD) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
 	@echo "== ci: short checks"
 	$(MAKE) --no-print-directory checks
+	@echo "== ci: eco layout"
+	$(MAKE) --no-print-directory eco_layout
+	@echo "== ci: eco early"
+	$(MAKE) --no-print-directory eco_early SIGNOFF_OUT=$(BUILD)/signoff/eco_early
+	@echo "== ci: eco sign-off checks"
+	signoff run signoff/gec_eco1.toml -D build=$(BUILD) --only $(SIGNOFF_ECO_CI_CHECKS) --out $(BUILD)/signoff/eco_ci
+	@echo "== ci: eco short checks"
+	$(MAKE) --no-print-directory eco_checks
 	@echo "ci: all passed"
 
-# Whole sign-off run of the routed block, the short checks and the view
-# checks, outside CI
-# The views are built first, so that the sign-off run compares those in
-# views/ with them. SIGNOFF_FLAGS takes --record or --release.
+# Whole sign-off runs of release 1.0 and of the ECO of release 1.1, with the
+# short checks and the view checks of both, outside CI
+# The views are built first, so that each sign-off run compares those in
+# views/ with them. Every run and check goes ahead after a failure, and the
+# target fails at the end. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
-signoff: layout views
-	signoff run signoff/gec.toml -D build=$(BUILD) --out $(BUILD)/signoff/gec $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory views_check
+signoff: layout views eco_layout eco_views
+	@failed=""; \
+	for config in gec gec_eco1; do \
+	    echo "== signoff: $$config"; \
+	    signoff run signoff/$$config.toml -D build=$(BUILD) --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
+	done; \
+	for target in checks views_check eco_checks eco_views_check; do \
+	    echo "== signoff: $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	    echo "signoff: failed:$$failed"; \
+	    exit 1; \
+	fi; \
+	echo "signoff: both releases and every check passed"
 
 # Hand-off views, outside CI
 # The constraints are written for each mode and corner, and the timing model
@@ -368,7 +394,8 @@ define view_stage
 endef
 
 .PHONY: views views_check views_faults views_update
-views: $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.gds $(RESULTS)/final.spef $(RESULTS)/final.def
+VIEW_INPUTS ?= $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.gds $(RESULTS)/final.spef $(RESULTS)/final.def
+views: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS) $(LOGS)
 	@rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	@for mode in $(VIEW_MODES); do \
@@ -462,3 +489,169 @@ views_faults: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 views_update: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 	@mkdir -p views
 	cp $^ views/
+
+# Release 1.1: CODE_STALLS as an ECO on the routed layout of release 1.0
+# The frozen RTL, bench and scripts build 1.0 as before. The ECO patches copies
+# of the RTL and the bench with eco/, synthesizes the patched RTL, and runs the
+# flow/eco/ stages on the final database of 1.0.
+ECO := $(BUILD)/gec_eco1
+ECO_REPORTS := $(ECO)/reports
+ECO_LOGS := $(ECO)/logs
+ECO_STAMPS := $(ECO)/stamps
+ECO_PATCHES := eco/gec_eco1_rtl.patch eco/gec_eco1_tb.patch
+ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
+ECO_FLOW := flow/eco/settings.tcl flow/eco/queries.tcl $(FLOW_COMMON)
+ECO_CHECK_TARGETS := check_database supply_check scan_sim reset_sim equiv
+
+.PHONY: eco_sources eco_synth eco_layout eco_picture eco_early eco_frozen eco_frozen_check
+.PHONY: eco_lef_check eco_checks eco_views eco_views_check eco_views_update
+
+# A view build of the ECO reruns this Makefile with RESULTS in the ECO's
+# folder, where the frozen stages' rules take the names and nothing may build
+ifneq ($(abspath $(RESULTS)),$(abspath $(ECO)))
+
+# Write a content stamp in its own folder
+define eco_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | cut -d' ' -f1 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run one ECO stage, with its log and runtime
+define eco_stage
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	@echo "== eco $(1)"
+	@start=$$(date +%s.%N); \
+	RESULTS_DIR=$(ECO) REPORTS_DIR=$(ECO_REPORTS) ECO_START_DIR=$(RESULTS) $(PNR_RUN) flow/eco/$(1).tcl 2>&1 | tee $(ECO_LOGS)/$(1).log; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%-14s %8.1f s\n", "eco_$(1)", end - start }' >> $(ECO_REPORTS)/runtime.txt
+endef
+
+# Patched copies of the RTL and the bench, and their design description
+$(ECO_STAMPS)/sources: FORCE
+	$(call eco_stamp,$(RTL) $(sort $(wildcard tb/*.sv)) design.json $(ECO_PATCHES))
+$(ECO)/design.json: $(ECO_STAMPS)/sources
+	@echo "== eco sources"
+	rm -rf $(ECO)/rtl $(ECO)/tb
+	cp -r rtl tb $(ECO)/
+	patch -p1 -d $(ECO) --no-backup-if-mismatch < eco/gec_eco1_rtl.patch
+	patch -p1 -d $(ECO) --no-backup-if-mismatch < eco/gec_eco1_tb.patch
+	sed -e 's#"rtl/#"$(ECO)/rtl/#g' -e 's#"tb/gec_#"$(ECO)/tb/gec_#g' design.json > $@
+$(ECO_RTL): $(ECO)/design.json
+eco_sources: $(ECO)/design.json
+
+# Synthesis of the patched RTL
+$(ECO_STAMPS)/synth: $(ECO)/design.json FORCE
+	$(call eco_stamp,$(ECO_RTL) $(SDC_FILE) tools/synth.tcl)
+$(ECO)/synth.v: $(ECO_STAMPS)/synth
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	@echo "== eco synth"
+	$(SYNTH_RUN) $@ $(SDC_FILE) $(ECO_REPORTS) $(ECO_RTL) 2>&1 | tee $(ECO_LOGS)/synth.log
+$(ECO)/synth_stages: $(ECO)/synth.v
+eco_synth: $(ECO)/synth.v
+
+# Fan-in cones, import, scan, placement, clocks, repair and routing
+$(ECO_STAMPS)/cones: $(ECO)/synth.v FORCE
+	$(call eco_stamp,$(ECO)/synth.v flow/eco/cones.tcl $(ECO_FLOW))
+$(ECO)/eco_cones.tcl: $(ECO_STAMPS)/cones
+	$(call eco_stage,cones)
+
+$(ECO_STAMPS)/import: $(RESULTS)/final.odb $(ECO)/eco_cones.tcl FORCE
+	$(call eco_stamp,$(RESULTS)/final.odb $(ECO)/eco_cones.tcl flow/eco/import.tcl $(ECO_FLOW))
+$(ECO)/eco_import.odb: $(ECO_STAMPS)/import
+	$(call eco_stage,import)
+
+$(ECO_STAMPS)/scan_swap: $(ECO)/eco_import.odb FORCE
+	$(call eco_stamp,$(ECO)/eco_import.odb flow/eco/scan_swap.tcl $(ECO_FLOW))
+$(ECO)/eco_scan_swap.odb: $(ECO_STAMPS)/scan_swap
+	$(call eco_stage,scan_swap)
+
+$(ECO_STAMPS)/place: $(ECO)/eco_scan_swap.odb FORCE
+	$(call eco_stamp,$(ECO)/eco_scan_swap.odb flow/eco/place.tcl $(ECO_FLOW))
+$(ECO)/eco_place.odb: $(ECO_STAMPS)/place
+	$(call eco_stage,place)
+$(ECO)/eco_place.def: $(ECO)/eco_place.odb
+
+$(ECO_STAMPS)/scan_stitch: $(ECO)/eco_place.odb FORCE
+	$(call eco_stamp,$(ECO)/eco_place.odb flow/eco/scan_stitch.tcl $(ECO_FLOW))
+$(ECO)/eco_scan_stitch.odb: $(ECO_STAMPS)/scan_stitch
+	$(call eco_stage,scan_stitch)
+$(ECO_REPORTS)/scan_chains.rpt: $(ECO)/eco_scan_stitch.odb
+
+$(ECO_STAMPS)/clock: $(ECO)/eco_scan_stitch.odb FORCE
+	$(call eco_stamp,$(ECO)/eco_scan_stitch.odb flow/eco/clock.tcl $(ECO_FLOW))
+$(ECO)/eco_clock.odb: $(ECO_STAMPS)/clock
+	$(call eco_stage,clock)
+
+$(ECO_STAMPS)/repair: $(ECO)/eco_clock.odb FORCE
+	$(call eco_stamp,$(ECO)/eco_clock.odb flow/eco/repair.tcl $(ECO_FLOW) $(FLOW_TIMING) $(SDC_FILE))
+$(ECO)/eco_repair.odb: $(ECO_STAMPS)/repair
+	$(call eco_stage,repair)
+
+$(ECO_STAMPS)/route: $(ECO)/eco_repair.odb FORCE
+	$(call eco_stamp,$(ECO)/eco_repair.odb flow/eco/route.tcl flow/clock_report.tcl $(ECO_FLOW) $(FLOW_TIMING) $(SDC_FILE))
+$(ECO)/final.odb: $(ECO_STAMPS)/route
+	$(call eco_stage,route)
+$(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO_REPORTS)/eco_cells.txt: $(ECO)/final.odb
+
+# GDS merge of the ECO
+$(ECO_STAMPS)/gds: $(ECO)/final.def FORCE
+	$(call eco_stamp,$(ECO)/final.def flow/merge_gds.py)
+$(ECO)/final.gds: $(ECO_STAMPS)/gds
+	@echo "== eco gds"
+	$(GDS_RUN) -rd platform=$(PLATFORM_DIR) -rd results=$(ECO) -rd design=gec 2>&1 | tee $(ECO_LOGS)/gds.log
+
+# Picture of the ECO's cells on the layout
+$(ECO_STAMPS)/picture: $(ECO)/final.def FORCE
+	$(call eco_stamp,$(ECO)/final.def $(ECO_REPORTS)/eco_cells.txt flow/eco/picture.py)
+$(ECO)/eco_cells.png: $(ECO_STAMPS)/picture
+	@echo "== eco picture"
+	$(IMAGE_RUN) flow/eco/picture.py $(IMAGE_INPUTS) -rd results=$(ECO) -rd cells=$(ECO_REPORTS)/eco_cells.txt -rd output=$@ 2>&1 | tee $(ECO_LOGS)/picture.log
+doc/eco_cells.png: $(ECO)/eco_cells.png
+	cp $< $@
+eco_picture: doc/eco_cells.png
+
+eco_layout: $(ECO)/final.gds eco_picture
+
+# Constraints and taps of the ECO's placed design
+eco_early: $(ECO)/eco_place.def
+	signoff run signoff/gec_eco1.toml -D build=$(BUILD) --early $(ECO)/eco_place.def $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+
+# Exceptions to the frozen check, from the ECO's lists of removed gates and
+# new flops, and a check that the committed list is the one built
+ECO_FROZEN_INPUTS := --removed $(ECO_REPORTS)/eco_removed.txt --flops $(ECO_REPORTS)/eco_new_flops.txt
+eco_frozen: $(ECO)/eco_import.odb
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_INPUTS) --out signoff/gec_eco1_frozen.toml
+
+eco_frozen_check:
+	@mkdir -p $(ECO)/checks
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_INPUTS) --out $(ECO)/checks/gec_eco1_frozen.toml
+	@cmp -s signoff/gec_eco1_frozen.toml $(ECO)/checks/gec_eco1_frozen.toml || \
+	    { echo "eco_frozen_check: signoff/gec_eco1_frozen.toml is stale, run make eco_frozen"; exit 1; }
+	@echo "eco_frozen_check: passed"
+
+# Short checks of the ECO's netlist and database
+eco_checks: $(ECO)/final.odb $(ECO)/final.v $(ECO)/final.def $(ECO)/synth_stages $(ECO_REPORTS)/scan_chains.rpt
+	$(MAKE) --no-print-directory checks CHECK_TARGETS="$(ECO_CHECK_TARGETS) eco_frozen_check" \
+	    NETLIST=$(ECO)/final.v DATABASE=$(ECO)/final.odb LAYOUT_DEF=$(ECO)/final.def \
+	    CHAIN_REPORT=$(ECO_REPORTS)/scan_chains.rpt CHECKS=$(ECO)/checks \
+	    CHECK_RTL="$(ECO_RTL)" STAGES=$(ECO)/synth_stages
+
+# Hand-off views of release 1.1, written and checked by the frozen view
+# scripts in the ECO's folder, and an abstract that must equal 1.0's
+eco_views: $(ECO)/final.odb $(ECO)/final.v $(ECO)/final.gds $(ECO)/final.spef $(ECO)/final.def
+	$(MAKE) --no-print-directory views RESULTS=$(ECO) VIEW_INPUTS=
+
+eco_lef_check:
+	@cmp -s views/gec.lef $(ECO)/views/gec.lef || \
+	    { echo "eco_lef_check: FAIL the abstract of release 1.1 differs from views/gec.lef"; exit 1; }
+	@echo "eco_lef_check: the abstract of release 1.1 equals that of release 1.0, passed"
+
+eco_views_check:
+	$(MAKE) --no-print-directory views_check RESULTS=$(ECO)
+	$(MAKE) --no-print-directory eco_lef_check
+
+eco_views_update:
+	@mkdir -p views/1.1
+	cp $(addprefix $(ECO)/views/,$(COMMITTED_VIEWS)) views/1.1/
+
+endif
