@@ -12,6 +12,41 @@ are on the north edge. The ports and registers are specified in
 The figures below come from release run 018: the routed layout of commit
 5d3d23b (release 1.0) and its whole sign-off run, which gave SIGNOFF PASS
 with ``--release``. The layout equals that of commit a53a498 (run 011).
+Release 1.1 changes the block by an ECO on that layout, and the section
+Release 1.1 below gives what that changes for you.
+
+Release 1.1
+===========
+
+Release 1.1 adds one read-only register, CODE_STALLS at 0x001C, which counts
+the clk cycles in which ``m_axis_code_tvalid`` is 1 and
+``m_axis_code_tready`` is 0 (*gec interface*, Registers). Software can tell
+from it whether a slow code stream is the encoder or the DMA holding TREADY
+low. The change was made as an ECO on the routed layout of release 1.0: 398
+cells were added in the free sites near the core control, 169 gates of the
+old read-data decoding were removed, and no cell of release 1.0 moved.
+
+What stays as it was in release 1.0:
+
+* the outline, the pins, their layers and order, and the power grid, so the
+  abstract LEF of 1.1 is byte for byte that of 1.0 and your floorplan stands;
+* the clock trees, with the 34 new flops joined to leaves of the ``clk`` tree,
+  and the clock ports' insertion delays within 0.9 ps of the table under
+  Clocks;
+* the port budgets, the supply and the drop (1.33% VDD, 1.31% VSS), and the
+  power on the workload to within 0.1 mW.
+
+What changes:
+
+* The register map. 0x001C reads SLVERR in release 1.0 and returns
+  CODE_STALLS in 1.1, so software can tell the releases apart by it.
+* The Liberty models, which are in ``views/1.1``. Their arcs are those of
+  1.0 with values that differ by a few picoseconds, because the new logic
+  loads ``m_axis_code_tready`` with one more gate and changes the read-data
+  path. Use the models of the release that you build with.
+* The scan chains 0 to 3, which take the 34 new flops (see Scan). Chains 2
+  and 3 change from odd to even length, so their ``scan_out`` now gives a bit
+  true rather than inverted.
 
 Outline and pins
 ================
@@ -388,26 +423,51 @@ The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
 The chains are stitched by the layout after placement, so the synthesized
 netlist has none and its ``scan_out`` pins are tied low. Use the routed
 netlist of the views for test. The lengths below are those of the routed
-layout of release 1.0, 13,063 flops in all.
+layouts of release 1.0 (13,063 flops) and release 1.1 (13,097 flops). The ECO
+of 1.1 put each new flop into the chain of the nearest flop on the same clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 14 14 18 18 36
 
    * - Chains
      - Clock
-     - Length (flops)
-     - At ``scan_out``
-   * - 0 to 13
+     - Length in 1.0
+     - Length in 1.1
+     - At ``scan_out`` in 1.1
+   * - 0
      - ``clk``
+     - 841
+     - 847
+     - inverted
+   * - 1
+     - ``clk``
+     - 841
+     - 865
+     - inverted
+   * - 2
+     - ``clk``
+     - 841
+     - 844
+     - true
+   * - 3
+     - ``clk``
+     - 841
+     - 842
+     - true
+   * - 4 to 13
+     - ``clk``
+     - 841 each
      - 841 each
      - inverted
    * - 14
      - ``clk``
      - 830
+     - 830
      - true
    * - 15
      - ``axil_clk``
+     - 459
      - 459
      - inverted
 
@@ -415,8 +475,9 @@ Every scan flop (SDFH) has only an inverting output (QN), and each stage
 shifts the inverted value on. A bit therefore leaves a chain of odd length
 inverted and a chain of even length true. The scan shift simulation of run
 018 shifted patterns through every chain of the routed netlist with these
-lengths and polarities. No chain crosses between the clocks, so the chains
-need no lockup latch.
+lengths and polarities, and that of the ECO run did the same for release
+1.1. No chain crosses between the clocks, so the chains need no lockup
+latch.
 
 Hold ``scan_en`` at 1 to shift and at 0 in functional mode. Shift with both
 clocks at 100 MHz (10 ns) and their rising edges aligned. In this mode
@@ -472,6 +533,12 @@ so a change in the block that changes them shows as a failure there.
 ``make views_check`` reads every view back and checks it against the routed
 layout. Any power figure that includes the SRAMs rests on the estimate given
 under Power.
+
+The views of release 1.1 come from ``make eco_views`` into
+``build/gec_eco1/views``, and its LEF and Liberty models are kept in
+``views/1.1``. The same view scripts write them and ``make eco_views_check``
+reads them back, and it also checks that the LEF of 1.1 equals
+``views/gec.lef`` byte for byte.
 
 Timing models
 -------------

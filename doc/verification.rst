@@ -130,8 +130,91 @@ script takes about 45 s to build each size, because the testbench is compiled
 without optimization.
 
 
+Release 1.1
+===========
+
+Release 1.1 adds CODE_STALLS (*gec interface*, Registers). The frozen
+testbench stays as it is, and its changes for 1.1 are a patch,
+``eco/gec_eco1_tb.patch``, which the build applies to a copy beside the
+patched RTL (``make eco_sources``). The patch was written from *gec
+interface* and *gec specification* without reading the RTL. It keeps the
+twelve runs, and each new check goes into the run that already drives the
+case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it adds for CODE_STALLS
+   * - ``test=backpressure``
+     - CODE_STALLS equals the testbench's own count after the random TREADY
+       phase (72,859 stalls at seed 2), after the toggling phase and after
+       the four long stalls (118,611 in all). It is read halfway through each
+       long stall, and written with its complement and with 0 while idle,
+       both OKAY and with no effect.
+   * - ``test=allsyms``
+     - random TREADY, with CODE_STALLS compared at the end (45,575 stalls)
+   * - ``test=core_reset``
+     - Each core reset in mid-traffic comes while a code beat waits at the
+       port, after a read of a nonzero count. During the reset CODE_STALLS
+       answers SLVERR with data 0 and a write to it is OKAY. In the first
+       cycle after the reset it reads 0.
+   * - ``test=axil_reset``
+     - a minimum-length AXI reset during a code stall and one between
+       subtrees, with the count read before and after it
+   * - ``test=both_resets``
+     - both resets while a code beat waits, then CODE_STALLS reads 0
+   * - ``test=axil_random``
+     - CODE_STALLS written and read back unchanged among the other
+       registers, and the unmapped reads moved to 0x0020 and above
+
+The testbench counts the clk edges at which ``m_axis_code_tvalid`` is 1 and
+``m_axis_code_tready`` is 0, and clears its count where the core reset drops
+the packets in flight. It compares CODE_STALLS with its count wherever it
+compares the other counters, after the block is idle, so the two cycles by
+which the register may lag do not matter there. A read while a beat is
+stalled must lie between the count when the read starts, less two, and the
+count when the response arrives. The workload run keeps TREADY high, so its
+throughput figure is unchanged, and its CODE_STALLS must read 0.
+
+Each new check was seen to fail once: every run fails on the RTL of release
+1.0, where 0x001C answers SLVERR, and every run fails on a copy of the
+patched RTL in which the stall bit counts transfers instead of stalls. A
+wrapper outside the repository that modelled the counter at the ports, from
+the specification, passed all twelve runs, and failed the expected check
+when the model was not cleared by the core reset, answered OKAY during it,
+took a write, or was cleared by an AXI reset. The same copy of the patched
+RTL is a ``[[fault]]`` of the release 1.1 configuration
+(``eco_stall_counts_transfers``), which the sign-off run plants and sees
+caught by ``test=backpressure``.
+
+The mutants of the patched RTL, drawn by the sign-off run of release 1.1
+with the patched testbench, are all caught (30 of 30 and 20 of 20), but the
+default draw has none in the new code. Draws with ``--seed 2`` to ``5``
+were run to look for some. Two fell in the new code and both were caught: an
+address bit of the CODE_STALLS read case (seed 3) and a lost reset of the
+counter (seed 4), each by ``test=latency``. Those draws left 1, 2, 7 and 3
+survivors in logic of release 1.0, such as the reset value of the core
+control's state and the write response, which were not run against the
+frozen testbench and stay open.
+
 Known weaknesses
 ================
+
+* The lag of CODE_STALLS is only bounded. Because a read may return the
+  value of any clk edge between the address handshake and the response, a
+  register that lagged one cycle more than specified would still pass the
+  reads made while it counts.
+* The TREADY that toggles every cycle adds only one stall, because the
+  block presents a beat only while TREADY is high in that phase.
+* CODE_STALLS is read in the first cycle after a core reset in one variant
+  of ``test=core_reset`` only, and the reset sweep across the table commits
+  does not read it.
+* In the frozen testbench, two reads that are started together after a
+  core reset become one access, so in one variant of ``test=core_reset``
+  only 0x0010 is read and CTRL is not read in the first cycle after the
+  reset. The patch keeps its own reads out of such pairs and leaves that
+  check as it is.
 
 * The main testbench alone leaves three mutants alive, and the release bars
   count only it (93.3% and 95.0%). Two hold a clock gate's enable at 1, which
