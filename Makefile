@@ -569,7 +569,6 @@ $(ECO_STAMPS)/place: $(ECO)/eco_scan_swap.odb FORCE
 	$(call eco_stamp,$(ECO)/eco_scan_swap.odb flow/eco/place.tcl $(ECO_FLOW))
 $(ECO)/eco_place.odb: $(ECO_STAMPS)/place
 	$(call eco_stage,place)
-$(ECO)/eco_place.def: $(ECO)/eco_place.odb
 
 $(ECO_STAMPS)/scan_stitch: $(ECO)/eco_place.odb FORCE
 	$(call eco_stamp,$(ECO)/eco_place.odb flow/eco/scan_stitch.tcl $(ECO_FLOW))
@@ -586,6 +585,7 @@ $(ECO_STAMPS)/repair: $(ECO)/eco_clock.odb FORCE
 	$(call eco_stamp,$(ECO)/eco_clock.odb flow/eco/repair.tcl $(ECO_FLOW) $(FLOW_TIMING) $(SDC_FILE))
 $(ECO)/eco_repair.odb: $(ECO_STAMPS)/repair
 	$(call eco_stage,repair)
+$(ECO)/eco_repair.def: $(ECO)/eco_repair.odb
 
 $(ECO_STAMPS)/route: $(ECO)/eco_repair.odb FORCE
 	$(call eco_stamp,$(ECO)/eco_repair.odb flow/eco/route.tcl flow/clock_report.tcl $(ECO_FLOW) $(FLOW_TIMING) $(SDC_FILE))
@@ -612,9 +612,10 @@ eco_picture: doc/eco_cells.png
 
 eco_layout: $(ECO)/final.gds eco_picture
 
-# Constraints and taps of the ECO's placed design
-eco_early: $(ECO)/eco_place.def
-	signoff run signoff/gec_eco1.toml -D build=$(BUILD) --early $(ECO)/eco_place.def $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+# Constraints and taps of the ECO's placed design, with the new flops on the
+# clock tree and the new nets repaired, ahead of routing
+eco_early: $(ECO)/eco_repair.def
+	signoff run signoff/gec_eco1.toml -D build=$(BUILD) --early $(ECO)/eco_repair.def $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
 
 # Exceptions to the frozen check, from the ECO's lists of removed gates and
 # new flops, and a check that the committed list is the one built

@@ -104,4 +104,3 @@ close $summary
 puts [format "eco place: new cells moved %.2f um on average and %.2f um at most to legal sites" [expr {$total / max(1, [llength $new_cells])}] $worst]
 
 write_db $results/eco_place.odb
-write_def $results/eco_place.def

@@ -45,3 +45,4 @@ report_wns
 report_worst_slack -min
 
 write_db $results/eco_repair.odb
+write_def $results/eco_repair.def
