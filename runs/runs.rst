@@ -208,3 +208,49 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 59,568
      - 9,687 cells
+   * - 020
+     - working tree of c504804
+     - ECO of release 1.1 to GDS, whole sign-off run of gec-eco1 with an
+       early testbench patch (bench, coverage, mutants, gatesim and record
+       failed on it, every layout and timing check passed)
+     - +23.8
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 59,797
+     - 9,716 cells, 66.02%
+   * - 021
+     - clean clone of c504804
+     - CI: failed at the ECO's early check, which read the placed DEF before
+       the new flops joined the clock tree (34 registers without a clock)
+     - +25.9 (1.0)
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router
+     - 59,568
+     - 9,687 cells
+   * - 022
+     - clean clone of 2ba6db7
+     - CI: both releases through routing and GDS, early checks, sign-off CI
+       checks, short checks (1,938 s, beside run 023)
+     - +23.8 (1.1)
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router
+     - 59,797
+     - 9,716 cells
+   * - 023
+     - working tree of 2ba6db7
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS for gec (30
+       checks) and gec-eco1 (31 checks), short and view checks of both
+       (2,976 s)
+     - +23.8 (1.1)
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 59,797
+     - 9,716 cells, 66.02%

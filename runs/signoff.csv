@@ -12,3 +12,16 @@ gec,setup_slack_ns,0.025885
 gec,synth_cells,52291
 gec,timed_endpoints,55978
 gec,wire_length_um,465652
+gec-eco1,bench_cycles_per_symbol,160
+gec-eco1,cell_area_um2,9715.76
+gec-eco1,core_area_um2,49335.8
+gec-eco1,die_area_um2,51314.7
+gec-eco1,excepted_endpoints,0
+gec-eco1,exceptions,2
+gec-eco1,hold_slack_ns,0.012163
+gec-eco1,period_ns,0.727
+gec-eco1,power_mw,121.754
+gec-eco1,setup_slack_ns,0.023751
+gec-eco1,synth_cells,53950
+gec-eco1,timed_endpoints,56114
+gec-eco1,wire_length_um,468573

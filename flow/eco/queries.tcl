@@ -72,10 +72,16 @@ proc eco_cell_names {} {
 
 # Keep repair off every frozen cell and net
 # Only nets with a pin on a new cell may be buffered or have their drivers
-# sized, and clock and scan enable nets never.
+# sized, and clock and scan enable nets never. The cells that the frozen
+# layout already held, such as clock gates, are noted and held again after.
 proc hold_frozen {new_names} {
+    global held_before
     set block [ord::get_db_block]
+    set held_before {}
     foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            dict set held_before [$inst getName] 1
+        }
         $inst setDoNotTouch [expr {![dict exists $new_names [$inst getName]]}]
     }
     foreach net [$block getNets] {
@@ -98,9 +104,10 @@ proc hold_frozen {new_names} {
 }
 
 proc release_frozen {} {
+    global held_before
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
-        $inst setDoNotTouch 0
+        $inst setDoNotTouch [dict exists $held_before [$inst getName]]
     }
     foreach net [$block getNets] {
         $net setDoNotTouch 0
