@@ -475,7 +475,7 @@ Every scan flop (SDFH) has only an inverting output (QN), and each stage
 shifts the inverted value on. A bit therefore leaves a chain of odd length
 inverted and a chain of even length true. The scan shift simulation of run
 018 shifted patterns through every chain of the routed netlist with these
-lengths and polarities, and that of the ECO run did the same for release
+lengths and polarities, and that of release run 024 did the same for release
 1.1. No chain crosses between the clocks, so the chains need no lockup
 latch.
 

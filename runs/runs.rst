@@ -254,3 +254,26 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router, 0 deck beyond stock
      - 59,797
      - 9,716 cells, 66.02%
+   * - 024
+     - clean clone of db42b36
+     - release 1.1: make signoff, --release on both configurations (the
+       first of gec failed its faults on a full disk and was repeated),
+       views
+     - +23.8 (1.1)
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 59,797
+     - 9,716 cells, 66.02%
+   * - 025
+     - clean clone of db42b36
+     - CI: both releases through routing and GDS, early checks, sign-off CI
+       checks, short checks (1,994 s, beside run 024)
+     - +23.8 (1.1)
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router
+     - 59,797
+     - 9,716 cells
