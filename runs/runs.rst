@@ -277,3 +277,14 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 59,797
      - 9,716 cells
+   * - 026
+     - clean clone of a33fec7
+     - CI: both releases through routing and GDS, early checks, sign-off CI
+       checks, short checks (1,133 s, alone on the machine)
+     - +23.8 (1.1)
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router
+     - 59,797
+     - 9,716 cells
