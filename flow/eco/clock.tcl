@@ -45,11 +45,19 @@ foreach name [lsort [dict keys $eco_clocks]] {
     foreach entry [lsort -integer -index 0 $near] {
         lassign $entry distance inst
         set leaf [[$inst findITerm CLK] getNet]
-        if {![dict exists $added [$leaf getName]] || [dict get $added [$leaf getName]] < $leaf_added_limit} {
+        set taken 0
+        if {[dict exists $added [$leaf getName]]} {
+            set taken [dict get $added [$leaf getName]]
+        }
+        if {$taken < $leaf_added_limit} {
             set neighbour $inst
             break
         }
     }
+    if {$neighbour eq ""} {
+        error "eco clock: no leaf near [plain_name $name] on $root has room for another flop"
+    }
+    set leaf [[$neighbour findITerm CLK] getNet]
     dict incr added [$leaf getName]
     [$new_flop findITerm CLK] connect $leaf
     set sinks [llength [$leaf getITerms]]

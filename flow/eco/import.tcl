@@ -240,8 +240,8 @@ dict for {name entry} $eco_targets {
 }
 
 # Remove the gates that no longer drive anything
-# Registers, macros and clock cells are never removed. Nets that keep some of
-# their pins are noted, since their wires must be routed again.
+# Registers, macros, clock cells and spare cells are never removed. Nets that
+# keep some of their pins are noted, since their wires must be routed again.
 set removed {}
 set lost_pins {}
 foreach name $old_nets {
@@ -268,7 +268,7 @@ while {[llength $old_nets] > 0} {
     if {$driver ne ""} {
         set inst [$driver getInst]
         set master [$inst getMaster]
-        if {[$master isBlock] || [is_register $inst]} {
+        if {[$master isBlock] || [is_register $inst] || [string match $spare_prefix* [$inst getName]]} {
             continue
         }
         foreach iterm [$inst getITerms] {

@@ -36,3 +36,6 @@ set leaf_added_limit 6
 # as repair cannot reach a frozen one.
 set eco_setup_margin 20
 set eco_hold_margin 10
+
+# Spare cells, which the sweep of dead gates never removes
+set spare_prefix spare_
