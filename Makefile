@@ -109,7 +109,7 @@ $(RESULTS)/placed.odb: $(STAMPS)/legalize
 	$(call layout_stage,legalize)
 
 $(STAMPS)/check_floorplan: $(RESULTS)/placed.odb FORCE
-	$(call stamp,$(RESULTS)/placed.odb $(RESULTS)/slice_sites.tsv flow/check_floorplan.tcl $(FLOW_COMMON) signoff/gec.limits.toml)
+	$(call stamp,$(RESULTS)/placed.odb $(RESULTS)/slice_sites.tsv flow/check_floorplan.tcl flow/spares/settings.tcl $(FLOW_COMMON) signoff/gec.limits.toml)
 $(REPORTS)/check_floorplan.rpt: $(STAMPS)/check_floorplan
 	@mkdir -p $(REPORTS) $(LOGS)
 	$(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -247,11 +247,12 @@ check_database: $(DATABASE)
 	@grep -qx 'check: all passed' $(CHECKS)/check_database.log
 
 # Shift a pattern through every scan chain
+# Spare flops stay out of the chains, so they are not counted.
 scan_sim: $(NETLIST) $(CHAIN_REPORT) $(SIM_MODELS)/cells.v
 	@mkdir -p $(CHECKS)/scan_sim
 	@echo "== scan_sim $(NETLIST)"
 	@printf '%s\n' $(SIM_MODELS)/cells.v $(SIM_SRAMS) $(NETLIST) tests/gec_scan_tb.sv > $(CHECKS)/scan_sim/files.f
-	$(call sim_netlist,gec_scan_tb,$(CHECKS)/scan_sim/files.f,+chains=$(CHAIN_REPORT) +flops=$$(grep -cE '^\s*SDFHx[0-9]+_ASAP7' $(NETLIST))) \
+	$(call sim_netlist,gec_scan_tb,$(CHECKS)/scan_sim/files.f,+chains=$(CHAIN_REPORT) +flops=$$(grep -E '^\s*SDFHx[0-9]+_ASAP7' $(NETLIST) | grep -vc ' spare_')) \
 	    2>&1 | tee $(CHECKS)/scan_sim/scan_sim.log
 	@grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(CHECKS)/scan_sim/scan_sim.log
 
@@ -323,10 +324,15 @@ model:
 # Continuous integration: the model, the workload at L = 32 and 16, the flow
 # at full size to GDS, the early constraint check, the layout checks of the
 # sign-off command, and the short checks of the routed netlist, for release
-# 1.0 and then for the ECO of release 1.1. A miss that signoff/pending lists
+# 1.0, then for the ECO of release 1.1, then for the spare cells of release
+# 1.2. A miss that signoff/pending lists
 # leaves the verdict open and the run passing.
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants,size,structure,placement,macros,grid,routing,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions
 SIGNOFF_ECO_CI_CHECKS := $(SIGNOFF_CI_CHECKS),frozen,goals
+
+# Release 1.2 has the design and bench of 1.1, which CI has just run, so its
+# CI checks are those of the layout
+SIGNOFF_SPARES_CI_CHECKS := lock,size,structure,placement,macros,grid,routing,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions,frozen,goals
 ci:
 	@echo "== ci: model"
 	$(MAKE) --no-print-directory model
@@ -348,21 +354,29 @@ ci:
 	signoff run signoff/gec_eco1.toml -D build=$(BUILD) --only $(SIGNOFF_ECO_CI_CHECKS) --out $(BUILD)/signoff/eco_ci
 	@echo "== ci: eco short checks"
 	$(MAKE) --no-print-directory eco_checks
+	@echo "== ci: spare layout"
+	$(MAKE) --no-print-directory spares_layout
+	@echo "== ci: spare early"
+	$(MAKE) --no-print-directory spares_early SIGNOFF_OUT=$(BUILD)/signoff/spares_early
+	@echo "== ci: spare sign-off checks"
+	signoff run signoff/gec_spares.toml -D build=$(BUILD) --only $(SIGNOFF_SPARES_CI_CHECKS) --out $(BUILD)/signoff/spares_ci
+	@echo "== ci: spare short checks"
+	$(MAKE) --no-print-directory spares_checks
 	@echo "ci: all passed"
 
-# Whole sign-off runs of release 1.0 and of the ECO of release 1.1, with the
-# short checks and the view checks of both, outside CI
+# Whole sign-off runs of releases 1.0, 1.1 and 1.2, with the short checks and
+# the view checks of each, outside CI
 # The views are built first, so that each sign-off run compares those in
 # views/ with them. Every run and check goes ahead after a failure, and the
 # target fails at the end. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
-signoff: layout views eco_layout eco_views
+signoff: layout views eco_layout eco_views spares_layout spares_views
 	@failed=""; \
-	for config in gec gec_eco1; do \
+	for config in gec gec_eco1 gec_spares; do \
 	    echo "== signoff: $$config"; \
 	    signoff run signoff/$$config.toml -D build=$(BUILD) --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
 	done; \
-	for target in checks views_check eco_checks eco_views_check; do \
+	for target in checks views_check eco_checks eco_views_check spares_checks spares_views_check; do \
 	    echo "== signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -370,7 +384,7 @@ signoff: layout views eco_layout eco_views
 	    echo "signoff: failed:$$failed"; \
 	    exit 1; \
 	fi; \
-	echo "signoff: both releases and every check passed"
+	echo "signoff: every release and every check passed"
 
 # Hand-off views, outside CI
 # The constraints are written for each mode and corner, and the timing model
@@ -654,5 +668,124 @@ eco_views_check:
 eco_views_update:
 	@mkdir -p views/1.1
 	cp $(addprefix $(ECO)/views/,$(COMMITTED_VIEWS)) views/1.1/
+
+endif
+
+# Release 1.2: spare cells placed in the free sites of release 1.1
+# The spare stages start from the routed database of 1.1 and leave every cell
+# and net of it as it is. The design, bench and synthesized netlist are those
+# of 1.1.
+SPARES := $(BUILD)/gec_spares
+SPARES_REPORTS := $(SPARES)/reports
+SPARES_LOGS := $(SPARES)/logs
+SPARES_STAMPS := $(SPARES)/stamps
+SPARES_FLOW := flow/spares/settings.tcl $(FLOW_COMMON)
+SPARES_CHECK_TARGETS := check_database supply_check scan_sim reset_sim equiv spare_check
+
+.PHONY: spares_layout spares_picture spares_early spare_check spares_faults spares_checks
+.PHONY: spares_lef_check spares_views spares_views_check spares_views_update
+
+# A view build of release 1.2 reruns this Makefile with RESULTS in its folder,
+# where the frozen stages' rules take the names and nothing may build
+ifeq ($(filter $(abspath $(RESULTS)),$(abspath $(ECO)) $(abspath $(SPARES))),)
+
+# Run one spare stage, with its log and runtime
+define spares_stage
+	@mkdir -p $(SPARES_REPORTS) $(SPARES_LOGS)
+	@echo "== spares $(1)"
+	@start=$$(date +%s.%N); \
+	RESULTS_DIR=$(SPARES) REPORTS_DIR=$(SPARES_REPORTS) SPARES_START_DIR=$(ECO) $(PNR_RUN) flow/spares/$(1).tcl 2>&1 | tee $(SPARES_LOGS)/$(1).log; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%-14s %8.1f s\n", "spares_$(1)", end - start }' >> $(SPARES_REPORTS)/runtime.txt
+endef
+
+# Clusters, ties, routing of the tie nets, and fill
+$(SPARES_STAMPS)/place: $(ECO)/final.odb FORCE
+	$(call eco_stamp,$(ECO)/final.odb flow/spares/place.tcl $(SPARES_FLOW))
+$(SPARES)/spares_place.odb: $(SPARES_STAMPS)/place
+	$(call spares_stage,place)
+
+$(SPARES_STAMPS)/tie: $(SPARES)/spares_place.odb FORCE
+	$(call eco_stamp,$(SPARES)/spares_place.odb flow/spares/tie.tcl $(SPARES_FLOW))
+$(SPARES)/spares_tie.odb: $(SPARES_STAMPS)/tie
+	$(call spares_stage,tie)
+$(SPARES)/spares_tie.def: $(SPARES)/spares_tie.odb
+
+$(SPARES_STAMPS)/route: $(SPARES)/spares_tie.odb FORCE
+	$(call eco_stamp,$(SPARES)/spares_tie.odb flow/spares/route.tcl $(SPARES_FLOW) $(FLOW_TIMING) $(SDC_FILE))
+$(SPARES)/spares_route.odb: $(SPARES_STAMPS)/route
+	$(call spares_stage,route)
+
+$(SPARES_STAMPS)/fill: $(SPARES)/spares_route.odb FORCE
+	$(call eco_stamp,$(SPARES)/spares_route.odb flow/spares/fill.tcl flow/clock_report.tcl $(SPARES_FLOW) $(FLOW_TIMING) $(SDC_FILE))
+$(SPARES)/final.odb: $(SPARES_STAMPS)/fill
+	$(call spares_stage,fill)
+$(SPARES)/final.def $(SPARES)/final.v $(SPARES)/final.spef $(SPARES_REPORTS)/spare_cells.txt: $(SPARES)/final.odb
+
+# GDS merge of release 1.2
+$(SPARES_STAMPS)/gds: $(SPARES)/final.def FORCE
+	$(call eco_stamp,$(SPARES)/final.def flow/merge_gds.py)
+$(SPARES)/final.gds: $(SPARES_STAMPS)/gds
+	@echo "== spares gds"
+	$(GDS_RUN) -rd platform=$(PLATFORM_DIR) -rd results=$(SPARES) -rd design=gec 2>&1 | tee $(SPARES_LOGS)/gds.log
+
+# Picture of the clusters on the layout
+$(SPARES_STAMPS)/picture: $(SPARES)/final.def FORCE
+	$(call eco_stamp,$(SPARES)/final.def flow/spares/picture.py flow/spares/settings.tcl flow/settings.tcl)
+$(SPARES)/spare_cells.png: $(SPARES_STAMPS)/picture
+	@echo "== spares picture"
+	$(IMAGE_RUN) flow/spares/picture.py $(IMAGE_INPUTS) -rd results=$(SPARES) -rd output=$@ 2>&1 | tee $(SPARES_LOGS)/picture.log
+doc/spare_cells.png: $(SPARES)/spare_cells.png
+	cp $< $@
+spares_picture: doc/spare_cells.png
+
+spares_layout: $(SPARES)/final.gds spares_picture
+
+# Constraints and taps of the tied design, ahead of routing
+spares_early: $(SPARES)/spares_tie.def
+	signoff run signoff/gec_spares.toml -D build=$(BUILD) --early $(SPARES)/spares_tie.def $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+
+# Clusters, ties and the distance from every cell to a cluster
+# The check has no prerequisites, so that a fault of the sign-off command can
+# run it on a damaged database without the stages being made again.
+SPARE_CHECK_DB ?= $(SPARES)/final.odb
+spare_check:
+	@mkdir -p $(SPARES_REPORTS) $(SPARES_LOGS)
+	@echo "== spare_check $(SPARE_CHECK_DB)"
+	RESULTS_DIR=$(SPARES) REPORTS_DIR=$(SPARES_REPORTS) CHECK_DB=$(SPARE_CHECK_DB) $(PNR_RUN) flow/spares/check.tcl 2>&1 | tee $(SPARES_LOGS)/spare_check.log
+	@grep -qx 'check: all passed' $(SPARES_LOGS)/spare_check.log
+
+# Damaged copies of the spare database, one for each test fault
+SPARE_FAULTS := spare_cluster_missing spare_input_floating
+.PHONY: $(SPARE_FAULTS)
+$(SPARE_FAULTS):
+	@mkdir -p $(SPARES)/faults $(SPARES_LOGS)
+	@echo "== $@"
+	RESULTS_DIR=$(SPARES) REPORTS_DIR=$(SPARES_REPORTS) SPARE_FAULT_IN=$(SPARES)/final.odb \
+	    SPARE_FAULT_OUT=$(SPARES)/faults/$@.odb $(PNR_RUN) tests/faults/$@.tcl 2>&1 | tee $(SPARES_LOGS)/$@.log
+
+# Short checks of the netlist and database of release 1.2, against the RTL
+# and synthesis of 1.1, whose scan chains it keeps
+spares_checks: $(SPARES)/final.odb $(SPARES)/final.v $(SPARES)/final.def $(ECO)/synth_stages $(ECO_REPORTS)/scan_chains.rpt
+	$(MAKE) --no-print-directory checks CHECK_TARGETS="$(SPARES_CHECK_TARGETS)" \
+	    NETLIST=$(SPARES)/final.v DATABASE=$(SPARES)/final.odb LAYOUT_DEF=$(SPARES)/final.def \
+	    CHAIN_REPORT=$(ECO_REPORTS)/scan_chains.rpt CHECKS=$(SPARES)/checks \
+	    CHECK_RTL="$(ECO_RTL)" STAGES=$(ECO)/synth_stages
+
+# Hand-off views of release 1.2, and an abstract that must equal 1.0's
+spares_views: $(SPARES)/final.odb $(SPARES)/final.v $(SPARES)/final.gds $(SPARES)/final.spef $(SPARES)/final.def
+	$(MAKE) --no-print-directory views RESULTS=$(SPARES) VIEW_INPUTS=
+
+spares_lef_check:
+	@cmp -s views/gec.lef $(SPARES)/views/gec.lef || \
+	    { echo "spares_lef_check: FAIL the abstract of release 1.2 differs from views/gec.lef"; exit 1; }
+	@echo "spares_lef_check: the abstract of release 1.2 equals that of release 1.0, passed"
+
+spares_views_check:
+	$(MAKE) --no-print-directory views_check RESULTS=$(SPARES)
+	$(MAKE) --no-print-directory spares_lef_check
+
+spares_views_update:
+	@mkdir -p views/1.2
+	cp $(addprefix $(SPARES)/views/,$(COMMITTED_VIEWS)) views/1.2/
 
 endif

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/queries.tcl
+source flow/spares/settings.tcl
 set database $results/placed.odb
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
@@ -293,14 +294,20 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         lappend chain_faults "chain $chain ends on [plain_name [$last getName]], which samples a port"
     }
 }
+# Spare flops have their scan pins tied and stay out of the chains
 set unchained 0
+set spares 0
 foreach inst [$block getInsts] {
     if {[dict exists $scan_flops [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
-        incr unchained
+        if {[string match $spare_prefix* [$inst getName]]} {
+            incr spares
+        } else {
+            incr unchained
+        }
     }
 }
 check scan_chains [expr {[llength $chain_faults] == 0 && $unchained == 0}] \
-    "[dict size $chained] flops in $scan_chain_count chains, $unchained left out [lrange $chain_faults 0 3]"
+    "[dict size $chained] flops in $scan_chain_count chains, $unchained left out, $spares spare flops apart [lrange $chain_faults 0 3]"
 
 if {$failures} {
     puts "check: $failures failed"
