@@ -12,8 +12,62 @@ are on the north edge. The ports and registers are specified in
 The figures below come from release run 018: the routed layout of commit
 5d3d23b (release 1.0) and its whole sign-off run, which gave SIGNOFF PASS
 with ``--release``. The layout equals that of commit a53a498 (run 011).
-Release 1.1 changes the block by an ECO on that layout, and the section
-Release 1.1 below gives what that changes for you.
+Release 1.1 changes the block by an ECO on that layout, and release 1.2 adds
+spare cells to the layout of 1.1. The sections Release 1.2 and Release 1.1
+below give what each changes for you.
+
+Release 1.2
+===========
+
+Release 1.2 adds 756 spare cells in 42 clusters to the free sites of the
+routed layout of release 1.1, so that the next fix can be made in metal only.
+The function, the netlist of 1.1 and the place of every cell of 1.1 are
+unchanged. *gec specification*, Spare cells, gives the clusters and how they
+were placed.
+
+What stays as it was in release 1.1:
+
+* the outline, the pins, their layers and order, and the power grid, so the
+  abstract LEF of 1.2 is byte for byte that of 1.0 and 1.1;
+* the function and the register map, so software cannot tell 1.2 from 1.1;
+* the scan chains, whose lengths and polarities are those of 1.1 under Scan,
+  because the spare flops are in none of them;
+* the clock trees, which reach no spare cell.
+
+What changes:
+
+* The spare cells and their tie cells take 89 um2, so utilization rises from
+  66.02% to 66.20%. Their leakage is 0.09 uW at TT in the sign-off run's power analysis,
+  against 1.49 mW for the whole block, and the total power on the workload
+  stays at 121.76 mW.
+* The Liberty models in ``views/1.2``, whose arcs are those of 1.1 with the
+  area of the spare cells added. Use the models of the release that you build
+  with.
+* 46 signal nets of 1.1 have short local detours where the router made room
+  for the tie wires. Their timing is part of the sign-off run of 1.2, whose
+  worst setup slack at SS is +22.7 ps against +23.8 ps in 1.1 (see the run
+  record of release 1.2 for why it moved) and whose hold slack is unchanged.
+
+Using the spare cells
+---------------------
+
+This section is for the designer of the next fix. Every spare cell is named
+``spare_cNN_KIND`` for cluster NN (``spare_c17_nand2``, for example), and the
+tie nets are ``spare_cNN_lo`` and ``spare_cNN_hi``. A query on the prefix
+``spare_`` finds them all, and ``make spare_check`` lists the clusters and
+the kinds. Every standard cell of the block lies within 30 um of the centre of
+a complete cluster (26.1 um at most in release 1.2).
+
+To use a spare cell, disconnect its inputs from the tie net and connect them
+to the fix's nets, then connect its output. The tie cells give the fix its
+constants, and the sweep of the ECO flow keeps every cell named ``spare_``,
+even a tie cell whose net has no load left. The spare flops are scan flops (SDFHx1) with clock, data, scan input
+and scan enable on the tie-high. A flop that you use must also be joined to a
+leaf of the clock tree near it, and to a scan chain as *gec specification*,
+Scan chains in later ECOs, asks. The spare cells carry dont_touch in the
+routed database, so clear it on the cells that you use before repair, and
+route only the changed nets. ``[frozen]`` with ``base_layers`` in the
+fix's sign-off configuration then holds the base layers of 1.2.
 
 Release 1.1
 ===========
@@ -423,8 +477,12 @@ The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
 The chains are stitched by the layout after placement, so the synthesized
 netlist has none and its ``scan_out`` pins are tied low. Use the routed
 netlist of the views for test. The lengths below are those of the routed
-layouts of release 1.0 (13,063 flops) and release 1.1 (13,097 flops). The ECO
-of 1.1 put each new flop into the chain of the nearest flop on the same clock.
+layouts of release 1.0 (13,063 flops) and release 1.1 (13,097 flops). Release
+1.2 keeps the chains of 1.1, and its 84 spare flops are in none of them. The
+ECO of 1.1 put each new flop into the chain of the nearest flop on the same
+clock, so 24 of its 34 flops went into chain 1. A full load or unload of the
+chains therefore takes 865 shift cycles in releases 1.1 and 1.2 (8.65 us at
+100 MHz), against 841 in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +596,9 @@ The views of release 1.1 come from ``make eco_views`` into
 ``build/gec_eco1/views``, and its LEF and Liberty models are kept in
 ``views/1.1``. The same view scripts write them and ``make eco_views_check``
 reads them back, and it also checks that the LEF of 1.1 equals
-``views/gec.lef`` byte for byte.
+``views/gec.lef`` byte for byte. The views of release 1.2 come the same way
+from ``make spares_views`` into ``build/gec_spares/views``, are kept in
+``views/1.2``, and are read back by ``make spares_views_check``.
 
 Timing models
 -------------

@@ -862,6 +862,158 @@ the drop figure errs high. The standard-cell power comes from the activity of th
 workload run. The analysis feeds each rail at the points where the chip's
 bumps (16 um pads, each rail's 50 um apart) sit on the M9 straps.
 
+Spare cells
+===========
+
+Release 1.2 adds spare cells to the routed layout of release 1.1, so that the
+next fix can be made in metal only, with the base layers of 1.2 kept. No cell
+of 1.1 moves, and the function is that of 1.1. The spare cells come in
+clusters, each of which holds what a small fix of the kind made in 1.1 needs.
+
+Cluster contents
+----------------
+
+Every cluster holds the 18 cells below, all in RVT, which 65% of the cells of
+release 1.1 use (38,967 of 59,797). Each kind and drive strength is the one
+that the netlist of 1.1 and its ECO use most. The library has no 2:1 mux,
+and synthesis builds muxes from AND-OR cells, so AO22 (a mux with the
+cluster's inverter on the select) and AO32 stand in for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Kind
+     - Cell
+     - Reason
+   * - ``inv_a``, ``inv_b``
+     - INVx1
+     - the most used cell of the netlist (10,533) and of the ECO (109 of
+       398), so two of them
+   * - ``inv_strong``
+     - INVx2
+     - the second inverter size of the netlist (829)
+   * - ``buf``, ``buf_strong``
+     - BUFx2, BUFx4
+     - the buffers that repair uses most (3,508 and 956)
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - the smallest sizes that the flow lets repair use
+   * - ``and2``, ``or2``
+     - AND2x2, OR2x2
+     - 24 of each in the ECO of 1.1
+   * - ``aoi21``, ``oai22``
+     - AOI21x1, OAI22x1
+     - the most used AOI and OAI cells of the netlist (423 and 2,988)
+   * - ``xor2``
+     - XOR2x2
+     - the XOR size of the netlist (1,264, against 152 of XOR2x1)
+   * - ``ao22``, ``ao32``
+     - AO22x1, AO32x1
+     - mux forms; AO32x1 is the most used complex cell (4,171, and 50 in the
+       ECO)
+   * - ``flop_a``, ``flop_b``
+     - SDFHx1
+     - the scan flop of every register (13,027 of 13,097)
+   * - ``tie_hi``, ``tie_lo``
+     - TIEHIx1, TIELOx1
+     - the cluster's constants
+
+A cluster takes about 2.1 um2, 756 cells in all take 89 um2, 0.18% of the
+core.
+
+Every cell is named ``spare_cNN_KIND`` for cluster NN, and the tie nets
+``spare_cNN_lo`` and ``spare_cNN_hi``, so that the next fix finds them by
+name. Every input of a spare cell is tied to a tie cell of its own cluster:
+the flops' clock, data, scan input and scan enable to the tie-high, every
+other input to the tie-low. Every output is left unconnected. The spare flops
+therefore hold still with their clock high, and they are in no scan chain and
+on no clock tree. The sweep of the ECO flow, which removes gates that drive
+nothing, never removes a cell named ``spare_``.
+
+Grid
+----
+
+Every standard cell of 1.1 must lie within 30 um (Manhattan) of the centre of
+a complete cluster. The clusters sit on a grid in each standard-cell region,
+and the regions are found from the rows, which the floorplan cut around the
+SRAMs and their keep-outs: rows of the same extent, one on top of the other,
+form one region. A region of w by h um gets nx by ny clusters, one at the
+centre of each cell of the grid, so no point of the region is farther than
+(w/nx + h/ny)/2 from its cluster. The grid is laid out for a radius of 26 um,
+which leaves 4 um for the cluster's own size and the legalizer's moves, and
+the smallest grid within that radius is taken. Regions thinner than 5 um get
+no cluster. Clusters whose whole reach is covered by others are dropped,
+smallest regions first. The legalizer then puts each cell on the nearest
+free site, with every cell of 1.1 locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 16 22
+
+   * - Region
+     - Size (um)
+     - Grid
+     - Clusters kept
+   * - north strip
+     - 273.1 x 9.4
+     - 7 x 1
+     - 7
+   * - node queue channel
+     - 9.9 x 168.8
+     - 1 x 5
+     - 5
+   * - context channel
+     - 14.4 x 133.9
+     - 1 x 4
+     - 4
+   * - context, north of the sibling table
+     - 51.7 x 37.3
+     - 2 x 2
+     - 3
+   * - MAC array
+     - 67.1 x 171.2
+     - 3 x 6
+     - 16
+   * - coder column, south of the bias SRAM
+     - 18.8 x 67.2
+     - 1 x 3
+     - 3
+   * - coder column, beside the bias SRAM
+     - 8.4 x 46.2
+     - 1 x 2
+     - 2
+   * - coder column, north of the bias SRAM
+     - 18.8 x 57.8
+     - 1 x 2
+     - 2
+   * - strip over the node lists
+     - 56.6 x 2.4
+     - none
+     - 0
+
+That gives 42 clusters and 756 spare cells, 1.25% of the 60,553 placed cells
+of release 1.2, against the 1% to 2% that a spare-cell base usually carries.
+The spare check (``make spare_check``) measures the distance from every
+standard cell to its nearest complete cluster and fails above 30 um.
+
+The wires of release 1.1 stay in place, so a spare input needs a free place
+for a via to M2 on a track that crosses it. The placement checks each input
+against the M2 wires and V1 cuts of 1.1 near it, and a spare cell without
+such a place is moved to the next free site.
+
+Scan chains in later ECOs
+-------------------------
+
+The ECO of release 1.1 put each new flop into the chain of the nearest flop
+on its clock, which put 24 of its 34 flops into chain 1 and lengthened the
+longest chain from 841 to 865 flops, 24 more shift cycles. An ECO that adds
+flops must keep the longest chain of each clock no longer than it was, where
+the chains can take the flops. It puts each new flop into the shortest chain
+of its clock that has a flop within 30 um, and into the nearest chain only
+where no short chain is that close. The ECO's record gives the chain lengths
+before and after.
+
 Budgets
 =======
 

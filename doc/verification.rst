@@ -198,6 +198,33 @@ survivors in logic of release 1.0, such as the reset value of the core
 control's state and the write response, which were not run against the
 frozen testbench and stay open.
 
+Release 1.2
+===========
+
+Release 1.2 has the RTL, netlist and testbench of release 1.1, so its bench,
+coverage and mutant figures are those of 1.1. What is new is the layout, and
+the project's spare check (``make spare_check``, ``flow/spares/check.tcl``)
+covers what the sign-off command does not measure. It finds every spare cell
+by its name and checks that:
+
+* each cluster holds one cell of every kind, in the kit cell and Vt that
+  *gec specification*, Spare cells, gives;
+* every spare input is on a net driven only by a tie cell of its own cluster,
+  of the polarity given, every output of a spare cell is unconnected, and no
+  tie net reaches outside its cluster;
+* every spare flop's clock comes from its own tie-high and nothing else;
+* every standard cell, spares, fill and taps aside, lies within 30 um
+  (Manhattan, cell centre to cluster centre) of a complete cluster.
+
+Two faults of the release 1.2 configuration damage a copy of the routed
+database and see the check fail on it: ``spare_cluster_missing`` takes out
+the cluster whose loss leaves the most cells beyond the bound (cluster c08,
+1,179 cells beyond it, the farthest at 43.5 um), and ``spare_input_floating``
+takes one spare input off its tie net. The short checks of release 1.2 run
+the scan shift through every chain of its netlist, with the spare flops
+outside the chains, the four-state reset, the floorplan and scan check and
+equivalence with the RTL of 1.1.
+
 Known weaknesses
 ================
 

@@ -288,3 +288,15 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 59,797
      - 9,716 cells
+   * - 027
+     - working tree of 2b0cc76
+     - release 1.2: spare stages on the layout of 1.1 (about 20 s), whole
+       sign-off run of gec-spares with ``--record``: SIGNOFF PASS (31
+       checks), spare check and short checks passed
+     - +22.7 (1.2)
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 60,553
+     - 9,806 cells, 66.20%

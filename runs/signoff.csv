@@ -25,3 +25,16 @@ gec-eco1,setup_slack_ns,0.023751
 gec-eco1,synth_cells,53950
 gec-eco1,timed_endpoints,56114
 gec-eco1,wire_length_um,468573
+gec-spares,bench_cycles_per_symbol,160
+gec-spares,cell_area_um2,9806.39
+gec-spares,core_area_um2,49335.8
+gec-spares,die_area_um2,51314.7
+gec-spares,excepted_endpoints,0
+gec-spares,exceptions,2
+gec-spares,hold_slack_ns,0.012163
+gec-spares,period_ns,0.727
+gec-spares,power_mw,121.755
+gec-spares,setup_slack_ns,0.022711
+gec-spares,synth_cells,53950
+gec-spares,timed_endpoints,56114
+gec-spares,wire_length_um,469048
