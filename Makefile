@@ -331,8 +331,9 @@ SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants,size,structure,placement
 SIGNOFF_ECO_CI_CHECKS := $(SIGNOFF_CI_CHECKS),frozen,goals
 
 # Release 1.2 has the design and bench of 1.1, which CI has just run, so its
-# CI checks are those of the layout
-SIGNOFF_SPARES_CI_CHECKS := lock,size,structure,placement,macros,grid,routing,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions,frozen,goals
+# CI checks are those of the layout, and the bench, whose throughput figure
+# the goals check reads
+SIGNOFF_SPARES_CI_CHECKS := lock,design,bench,size,structure,placement,macros,grid,routing,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions,frozen,goals
 ci:
 	@echo "== ci: model"
 	$(MAKE) --no-print-directory model
