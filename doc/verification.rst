@@ -242,6 +242,13 @@ Known weaknesses
   only 0x0010 is read and CTRL is not read in the first cycle after the
   reset. The patch keeps its own reads out of such pairs and leaves that
   check as it is.
+* The spare check tells a tie-high from a tie-low cell by the names of the
+  tie kinds in the settings, not from the Liberty function, so a settings
+  file that named the wrong kit cell for a tie kind would not be caught by
+  it.
+* The spare check measures from each cell's centre to the centre of the
+  cluster, not to the nearest spare of the kind a fix needs, which can lie a
+  few um farther.
 
 * The main testbench alone leaves three mutants alive, and the release bars
   count only it (93.3% and 95.0%). Two hold a clock gate's enable at 1, which

@@ -300,3 +300,48 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router, 0 deck beyond stock
      - 60,553
      - 9,806 cells, 66.20%
+   * - 028
+     - clean clone of 2b0cc76
+     - CI: failed at the goals check of gec-spares, whose CI checks lacked
+       the bench and so the throughput figure; every other step passed
+       (2,283 s, beside run 029)
+     - +22.7 (1.2)
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router
+     - 60,553
+     - 9,806 cells
+   * - 029
+     - clean clone of ee730b8
+     - release run of 1.2, stopped during ``make signoff`` once run 028 had
+       failed, and made again on the fix as run 030
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 030
+     - clean clone of 15bd0c7
+     - release 1.2: make signoff (4,834 s), --release on all three
+       configurations, views
+     - +22.7 (1.2)
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 60,553
+     - 9,806 cells, 66.20%
+   * - 031
+     - clean clone of 15bd0c7
+     - CI: all three releases through routing and GDS, early checks, sign-off
+       CI checks, short checks (2,835 s, beside run 030)
+     - +22.7 (1.2)
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router
+     - 60,553
+     - 9,806 cells
