@@ -345,3 +345,14 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 60,553
      - 9,806 cells
+   * - 032
+     - clean clone of 33d24af
+     - CI: all three releases through routing and GDS, early checks, sign-off
+       CI checks, short checks (2,129 s, alone on the machine)
+     - +22.7 (1.2)
+     - 0
+     - 30.8 / 12.2
+     - 0
+     - 0 router
+     - 60,553
+     - 9,806 cells
