@@ -45,6 +45,26 @@ if ! grep -q '^ *wire \[15:0\] scan_out;' "$work/in/net.v"; then
     exit 1
 fi
 
+# Give each register that a metal fix made from a spare flop the name that
+# synthesis gave the RTL register, so that the search pairs them as it pairs
+# the others. EQUIV_REGISTERS lists "INSTANCE REGISTER" lines.
+if [ -n "${EQUIV_REGISTERS:-}" ]; then
+    while read -r instance register; do
+        [ -z "$instance" ] && continue
+        mapped=$(awk -F'\t' -v name="$register" '$1 == name && $2 == "kept" { print $3 }' "$stages/ladder.txt")
+        if [ -z "$mapped" ]; then
+            echo "equiv: FAIL, synthesis kept no register $register"
+            exit 1
+        fi
+        if ! grep -qE "^\s*\S+\s+$instance\s+\(" "$work/in/net.v"; then
+            echo "equiv: FAIL, the netlist has no instance $instance"
+            exit 1
+        fi
+        INSTANCE=$instance MAPPED=$mapped perl -pi -e 's/^(\s*\S+\s+)\Q$ENV{INSTANCE}\E(\s+\()/$1\\$ENV{MAPPED} $2/' "$work/in/net.v"
+        echo "equiv: $instance stands for $register ($mapped)"
+    done < "$EQUIV_REGISTERS"
+fi
+
 # Link the stages of synthesis beside the inputs
 if ! cp -al "$stages" "$work/in/stages" 2>/dev/null; then
     rm -rf "$work/in/stages"
