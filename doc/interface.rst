@@ -312,7 +312,7 @@ Registers
      - CTRL
      - read, write
      - 0x00000000
-     - bit 0 ENABLE
+     - bit 0 ENABLE, bit 1 FREEZE (release 1.3)
    * - 0x0008
      - STATUS
      - read, write 1 to clear bits 10:8
@@ -345,8 +345,8 @@ Registers
      - clk cycles in which ``m_axis_code_tvalid`` is 1 and
        ``m_axis_code_tready`` is 0 (release 1.1)
 
-CTRL and SHIFTS are cleared by the AXI reset, and CTRL.ENABLE is also held at
-0 during a core reset. STATUS and the counters are cleared by the core reset
+CTRL and SHIFTS are cleared by the AXI reset, and CTRL.ENABLE and CTRL.FREEZE
+are also held at 0 during a core reset. STATUS and the counters are cleared by the core reset
 only. Bits not named below read 0, and writes to them are ignored. A write to
 ID or to a counter is OKAY and changes nothing.
 
@@ -407,6 +407,58 @@ from a stall bit that is registered at the output slice and registered again
 beside the counter, as the transfer counts are. A stall sampled at one clk edge
 is in CODE_STALLS after the second edge that follows, so a read can leave out
 the stalls of the last two cycles before the edge that it reads.
+
+Freezing the counters
+---------------------
+
+From release 1.3, CTRL bit 1 is FREEZE. While FREEZE is 1, NODE_BYTES,
+CODE_BYTES, CODE_PACKETS and CODE_STALLS hold their values, and the events of
+those cycles are lost, not delayed. When FREEZE returns to 0 the counters go
+on from the values held. To read the four counters as one consistent set,
+write CTRL with FREEZE set and ENABLE unchanged, wait for the B response, read
+the counters, and write CTRL again with FREEZE clear.
+
+FREEZE is written with WSTRB bit 0, together with ENABLE, and follows the
+rules of ENABLE. An AXI reset clears it, it is held at 0 during a core reset,
+a CTRL write during a core reset completes with SLVERR and changes nothing,
+and a CTRL read during a core reset returns 0. FREEZE does not change ENABLE,
+the coding, either stream or any other register. Software that writes bit 1
+as 0 sees the behaviour of release 1.2.
+
+A CTRL write takes effect at the first axil_clk edge after the later of its AW
+and W handshakes. Counted in clk cycles, FREEZE changes at edge F = H + 2,
+where H is the clk edge of that handshake. Each counter event belongs to one
+clk edge s, and it is counted when FREEZE is 0 in the clk cycle that follows
+s. An event at edge F - 1 or earlier is therefore counted with the old value
+of FREEZE, and an event at F or later with the new value. An AXI reset
+reaches the register through the two-stage reset pipeline, so it clears
+FREEZE at its edge e3 (see Resets), which then serves as F.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Counter
+     - Event at clk edge s
+   * - NODE_BYTES
+     - the node input takes one valid byte from its current beat (at most one
+       byte at each edge)
+   * - CODE_BYTES
+     - a code beat is transferred, and its valid bytes are counted
+   * - CODE_PACKETS
+     - a code beat with TLAST is transferred
+   * - CODE_STALLS
+     - ``m_axis_code_tvalid`` is 1 and ``m_axis_code_tready`` is 0
+
+When the node input holds no byte (the encoder RUNNING with STATUS.IDLE at 1),
+it takes the first valid byte of a beat transferred at edge t at edge t + 3,
+and the second at edge t + 4. Later bytes wait for the coder. A counted event
+at edge s is in the counter after edge s + 2, so the counters are stable from
+edge F + 1, before the B response of the write can complete.
+
+Software tells release 1.3 from earlier releases by writing CTRL with FREEZE
+set and reading it back: bit 1 reads 1 in release 1.3 and 0 in releases 1.0
+to 1.2, where the bit is not implemented. ID is the same in every release.
 
 Accesses that need the core
 ---------------------------
@@ -638,7 +690,7 @@ Where requests meet
    * - ENABLE written 0 and then 1 at once
      - the core sees the 0 and stops in full before it starts again
    * - CTRL write during a core reset
-     - SLVERR, and ENABLE stays 0
+     - SLVERR, and ENABLE and FREEZE stay 0
    * - access that needs the core, near the start or the end of a core reset
      - see Resets
    * - access in the first cycle after an AXI reset

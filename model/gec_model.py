@@ -41,6 +41,8 @@ CTRL_ADDRESS = 0x0004
 STATUS_ADDRESS = 0x0008
 SHIFTS_ADDRESS = 0x000C
 ID_VALUE = 0x47454301
+CTRL_ENABLE = 0x1
+CTRL_FREEZE = 0x2
 
 # Table windows: name, base address, rows, AXI words per row
 TABLE_WINDOWS = (
@@ -283,11 +285,12 @@ class Memories:
 
 
 class RegisterFile:
-    """AXI4-Lite writes that load the tables and SHIFTS, with the row staging register."""
+    """AXI4-Lite writes that load the tables, SHIFTS and CTRL, with the row staging register."""
 
     def __init__(self):
         self.memories = Memories()
         self.shifts_word = 0
+        self.ctrl_word = 0
         self.staging = 0
 
     @property
@@ -310,6 +313,10 @@ class RegisterFile:
         # Configuration
         if address == SHIFTS_ADDRESS:
             self.shifts_word = self.merge(self.shifts_word, data, strobe) & 0x0F1F1F1F
+            return "OKAY"
+        if address == CTRL_ADDRESS:
+            if strobe & 1:
+                self.ctrl_word = data & (CTRL_ENABLE | CTRL_FREEZE)
             return "OKAY"
 
         # Table windows
@@ -1197,6 +1204,17 @@ def test_layouts():
     return faults
 
 
+def test_ctrl():
+    faults = []
+    registers = RegisterFile()
+    for data, strobe, wanted in ((0xFFFFFFFF, 0xF, 0x3), (0x0, 0xE, 0x3), (0x0, 0x0, 0x3), (0xFFFFFFFE, 0x1, 0x2),
+                                 (0x1, 0xF, 0x1), (0x2, 0xE, 0x1), (0x0, 0x1, 0x0)):
+        if registers.write(CTRL_ADDRESS + 2, data, strobe) != "OKAY" or registers.ctrl_word != wanted:
+            faults.append(f"CTRL write of {data:#010x} with strobe {strobe:04b} reads {registers.ctrl_word:#x}, "
+                          f"expected {wanted:#x}")
+    return faults
+
+
 def test_beats():
     faults = []
     for length, wanted in ((1, [(0x1, True)]), (8, [(0xFF, True)]), (9, [(0xFF, False), (0x1, True)]),
@@ -1256,6 +1274,7 @@ def self_test():
     test.check("node queue entries, contexts and error flags", faults)
     test.check("range coder round trip with carries and 3-byte shifts", test_range_coder())
     test.check("table layouts, staging and SHIFTS", test_layouts())
+    test.check("CTRL ENABLE and FREEZE with byte strobes", test_ctrl())
     test.check("code beat packing", test_beats())
     faults, result = test_round_trip(overflow_data)
     symbols = sum(len(data) for data in result.subtrees)
