@@ -745,18 +745,24 @@ spares_layout: $(SPARES)/final.gds spares_picture
 spares_early: $(SPARES)/spares_tie.def
 	signoff run signoff/gec_spares.toml -D build=$(BUILD) --early $(SPARES)/spares_tie.def $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
 
-# Clusters, ties and the distance from every cell to a cluster
+# Clusters, ties, spare use and the distance from every cell to a cluster
 # The check has no prerequisites, so that a fault of the sign-off command can
 # run it on a damaged database without the stages being made again.
+# SPARE_CHECK_RELEASE=1.3 lets a metal fix use spares, and the reports and log
+# can go to that release's folders.
 SPARE_CHECK_DB ?= $(SPARES)/final.odb
+SPARE_CHECK_RELEASE ?= 1.2
+SPARE_CHECK_REPORTS ?= $(SPARES_REPORTS)
+SPARE_CHECK_LOGS ?= $(SPARES_LOGS)
 spare_check:
-	@mkdir -p $(SPARES_REPORTS) $(SPARES_LOGS)
-	@echo "== spare_check $(SPARE_CHECK_DB)"
-	RESULTS_DIR=$(SPARES) REPORTS_DIR=$(SPARES_REPORTS) CHECK_DB=$(SPARE_CHECK_DB) $(PNR_RUN) flow/spares/check.tcl 2>&1 | tee $(SPARES_LOGS)/spare_check.log
-	@grep -qx 'check: all passed' $(SPARES_LOGS)/spare_check.log
+	@mkdir -p $(SPARE_CHECK_REPORTS) $(SPARE_CHECK_LOGS)
+	@echo "== spare_check $(SPARE_CHECK_DB), release $(SPARE_CHECK_RELEASE)"
+	RESULTS_DIR=$(SPARES) REPORTS_DIR=$(SPARE_CHECK_REPORTS) CHECK_DB=$(SPARE_CHECK_DB) SPARE_CHECK_RELEASE=$(SPARE_CHECK_RELEASE) \
+	    $(PNR_RUN) flow/spares/check.tcl 2>&1 | tee $(SPARE_CHECK_LOGS)/spare_check.log
+	@grep -qx 'check: all passed' $(SPARE_CHECK_LOGS)/spare_check.log
 
 # Damaged copies of the spare database, one for each test fault
-SPARE_FAULTS := spare_cluster_missing spare_input_floating
+SPARE_FAULTS := spare_cluster_missing spare_input_floating spare_tie_swapped
 .PHONY: $(SPARE_FAULTS)
 $(SPARE_FAULTS):
 	@mkdir -p $(SPARES)/faults $(SPARES_LOGS)

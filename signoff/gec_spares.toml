@@ -116,3 +116,10 @@ build = "make spare_input_floating && cp build/gec_spares/faults/spare_input_flo
 command = "make spare_check"
 says = "is unconnected"
 needs = ["$build/gec_spares/final.odb"]
+
+[[fault]]
+name = "spare_tie_swapped"
+build = "make spare_tie_swapped && cp build/gec_spares/faults/spare_tie_swapped.odb build/gec_spares/final.odb"
+command = "make spare_check"
+says = "where its cluster's tie-low belongs"
+needs = ["$build/gec_spares/final.odb"]
