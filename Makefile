@@ -247,12 +247,16 @@ check_database: $(DATABASE)
 	@grep -qx 'check: all passed' $(CHECKS)/check_database.log
 
 # Shift a pattern through every scan chain
-# Spare flops stay out of the chains, so they are not counted.
-scan_sim: $(NETLIST) $(CHAIN_REPORT) $(SIM_MODELS)/cells.v
+# Spare flops stay out of the chains, so they are not counted, except those
+# that a metal fix uses (SCAN_SPARE_FLOPS).
+SCAN_SPARE_FLOPS ?= 0
+SCAN_SIM_INPUTS ?= $(NETLIST) $(CHAIN_REPORT) $(SIM_MODELS)/cells.v
+EQUIV_REGISTERS ?=
+scan_sim: $(SCAN_SIM_INPUTS)
 	@mkdir -p $(CHECKS)/scan_sim
 	@echo "== scan_sim $(NETLIST)"
 	@printf '%s\n' $(SIM_MODELS)/cells.v $(SIM_SRAMS) $(NETLIST) tests/gec_scan_tb.sv > $(CHECKS)/scan_sim/files.f
-	$(call sim_netlist,gec_scan_tb,$(CHECKS)/scan_sim/files.f,+chains=$(CHAIN_REPORT) +flops=$$(grep -E '^\s*SDFHx[0-9]+_ASAP7' $(NETLIST) | grep -vc ' spare_')) \
+	$(call sim_netlist,gec_scan_tb,$(CHECKS)/scan_sim/files.f,+chains=$(CHAIN_REPORT) +flops=$$(( $$(grep -E '^\s*SDFHx[0-9]+_ASAP7' $(NETLIST) | grep -vc ' spare_') + $(SCAN_SPARE_FLOPS) ))) \
 	    2>&1 | tee $(CHECKS)/scan_sim/scan_sim.log
 	@grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(CHECKS)/scan_sim/scan_sim.log
 
@@ -277,7 +281,7 @@ reset_sim_netlist: $(NETLIST) $(SIM_MODELS)/cells.v
 equiv: $(NETLIST) $(STAGES)
 	@mkdir -p $(CHECKS)
 	@echo "== equiv $(NETLIST)"
-	$(EQUIV_CHECK) $(NETLIST) $(STAGES) $(CHECKS)/equiv $(CHECK_RTL) 2>&1 | tee $(CHECKS)/equiv.log
+	EQUIV_REGISTERS=$(EQUIV_REGISTERS) $(EQUIV_CHECK) $(NETLIST) $(STAGES) $(CHECKS)/equiv $(CHECK_RTL) 2>&1 | tee $(CHECKS)/equiv.log
 
 # Prove that a full symbol queue implies a full context FIFO, and see the
 # proof fail on a claim one symbol tighter, so that it reads the real logic
@@ -325,7 +329,7 @@ model:
 # at full size to GDS, the early constraint check, the layout checks of the
 # sign-off command, and the short checks of the routed netlist, for release
 # 1.0, then for the ECO of release 1.1, then for the spare cells of release
-# 1.2. A miss that signoff/pending lists
+# 1.2, then for the metal fix of release 1.3. A miss that signoff/pending lists
 # leaves the verdict open and the run passing.
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants,size,structure,placement,macros,grid,routing,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions
 SIGNOFF_ECO_CI_CHECKS := $(SIGNOFF_CI_CHECKS),frozen,goals
@@ -334,6 +338,11 @@ SIGNOFF_ECO_CI_CHECKS := $(SIGNOFF_CI_CHECKS),frozen,goals
 # CI checks are those of the layout, and the bench, whose throughput figure
 # the goals check reads
 SIGNOFF_SPARES_CI_CHECKS := lock,design,bench,size,structure,placement,macros,grid,routing,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions,frozen,goals
+
+# Release 1.3 has a bench of its own, so its CI checks are those of 1.2 with
+# the bench of the FREEZE RTL; coverage and mutants of 1.3 are left to make
+# signoff
+SIGNOFF_ECO2_CI_CHECKS := $(SIGNOFF_SPARES_CI_CHECKS)
 ci:
 	@echo "== ci: model"
 	$(MAKE) --no-print-directory model
@@ -363,21 +372,29 @@ ci:
 	signoff run signoff/gec_spares.toml -D build=$(BUILD) --only $(SIGNOFF_SPARES_CI_CHECKS) --out $(BUILD)/signoff/spares_ci
 	@echo "== ci: spare short checks"
 	$(MAKE) --no-print-directory spares_checks
+	@echo "== ci: metal fix layout"
+	$(MAKE) --no-print-directory eco2_layout
+	@echo "== ci: metal fix early"
+	$(MAKE) --no-print-directory eco2_early SIGNOFF_OUT=$(BUILD)/signoff/eco2_early
+	@echo "== ci: metal fix sign-off checks"
+	signoff run signoff/gec_eco2.toml -D build=$(BUILD) --only $(SIGNOFF_ECO2_CI_CHECKS) --out $(BUILD)/signoff/eco2_ci
+	@echo "== ci: metal fix short checks"
+	$(MAKE) --no-print-directory eco2_checks
 	@echo "ci: all passed"
 
-# Whole sign-off runs of releases 1.0, 1.1 and 1.2, with the short checks and
+# Whole sign-off runs of releases 1.0 to 1.3, with the short checks and
 # the view checks of each, outside CI
 # The views are built first, so that each sign-off run compares those in
 # views/ with them. Every run and check goes ahead after a failure, and the
 # target fails at the end. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
-signoff: layout views eco_layout eco_views spares_layout spares_views
+signoff: layout views eco_layout eco_views spares_layout spares_views eco2_layout eco2_views
 	@failed=""; \
-	for config in gec gec_eco1 gec_spares; do \
+	for config in gec gec_eco1 gec_spares gec_eco2; do \
 	    echo "== signoff: $$config"; \
 	    signoff run signoff/$$config.toml -D build=$(BUILD) --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
 	done; \
-	for target in checks views_check eco_checks eco_views_check spares_checks spares_views_check; do \
+	for target in checks views_check eco_checks eco_views_check spares_checks spares_views_check eco2_checks eco2_views_check; do \
 	    echo "== signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -794,5 +811,199 @@ spares_views_check:
 spares_views_update:
 	@mkdir -p views/1.2
 	cp $(addprefix $(SPARES)/views/,$(COMMITTED_VIEWS)) views/1.2/
+
+endif
+
+# Release 1.3: CTRL.FREEZE, made in metal only with the spare cells of 1.2
+# The RTL and the bench are copies patched with the patches of 1.1 and then
+# those of 1.3. The synthesized netlist of the patched RTL serves the
+# equivalence checks only: the layout is that of 1.2 with spare cells rewired.
+ECO2 := $(BUILD)/gec_eco2
+ECO2_REPORTS := $(ECO2)/reports
+ECO2_LOGS := $(ECO2)/logs
+ECO2_STAMPS := $(ECO2)/stamps
+ECO2_PATCHES := eco/gec_eco1_rtl.patch eco/gec_eco1_tb.patch eco/gec_eco2_rtl.patch eco/gec_eco2_tb.patch
+ECO2_RTL := $(patsubst rtl/%,$(ECO2)/rtl/%,$(RTL))
+ECO2_FLOW := flow/eco2/settings.tcl flow/eco/queries.tcl flow/spares/settings.tcl $(FLOW_COMMON)
+
+.PHONY: eco2_sources eco2_synth eco2_layout
+
+ifeq ($(filter $(abspath $(RESULTS)),$(abspath $(ECO)) $(abspath $(SPARES)) $(abspath $(ECO2))),)
+
+# Patched copies of the RTL and the bench, and their design description
+$(ECO2_STAMPS)/sources: FORCE
+	$(call eco_stamp,$(RTL) $(sort $(wildcard tb/*.sv)) design.json $(ECO2_PATCHES))
+$(ECO2)/design.json: $(ECO2_STAMPS)/sources
+	@echo "== eco2 sources"
+	rm -rf $(ECO2)/rtl $(ECO2)/tb
+	cp -r rtl tb $(ECO2)/
+	for patch in $(ECO2_PATCHES); do \
+	    patch -p1 -d $(ECO2) --no-backup-if-mismatch < $$patch; \
+	done
+	sed -e 's#"rtl/#"$(ECO2)/rtl/#g' -e 's#"tb/gec_#"$(ECO2)/tb/gec_#g' design.json > $@
+$(ECO2_RTL): $(ECO2)/design.json
+eco2_sources: $(ECO2)/design.json
+
+# Synthesis of the patched RTL, for the equivalence checks
+$(ECO2_STAMPS)/synth: $(ECO2)/design.json FORCE
+	$(call eco_stamp,$(ECO2_RTL) $(SDC_FILE) tools/synth.tcl)
+$(ECO2)/synth.v: $(ECO2_STAMPS)/synth
+	@mkdir -p $(ECO2_REPORTS) $(ECO2_LOGS)
+	@echo "== eco2 synth"
+	$(SYNTH_RUN) $@ $(SDC_FILE) $(ECO2_REPORTS) $(ECO2_RTL) 2>&1 | tee $(ECO2_LOGS)/synth.log
+$(ECO2)/synth_stages: $(ECO2)/synth.v
+eco2_synth: $(ECO2)/synth.v
+
+# Run one stage of the metal fix, with its log and runtime
+define eco2_stage
+	@mkdir -p $(ECO2_REPORTS) $(ECO2_LOGS)
+	@echo "== eco2 $(1)"
+	@start=$$(date +%s.%N); \
+	RESULTS_DIR=$(ECO2) REPORTS_DIR=$(ECO2_REPORTS) ECO2_START_DIR=$(SPARES) $(PNR_RUN) flow/eco2/$(1).tcl 2>&1 | tee $(ECO2_LOGS)/$(1).log; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%-14s %8.1f s\n", "eco2_$(1)", end - start }' >> $(ECO2_REPORTS)/runtime.txt
+endef
+
+# Nets and spares, rewiring, scan, clock, repair, routing and the final design
+$(ECO2_STAMPS)/find: $(SPARES)/final.odb FORCE
+	$(call eco_stamp,$(SPARES)/final.odb flow/eco2/find.tcl $(ECO2_FLOW))
+$(ECO2)/eco2_plan.tcl: $(ECO2_STAMPS)/find
+	$(call eco2_stage,find)
+
+$(ECO2_STAMPS)/connect: $(ECO2)/eco2_plan.tcl FORCE
+	$(call eco_stamp,$(SPARES)/final.odb $(ECO2)/eco2_plan.tcl flow/eco2/connect.tcl $(ECO2_FLOW))
+$(ECO2)/eco2_connect.odb: $(ECO2_STAMPS)/connect
+	$(call eco2_stage,connect)
+
+$(ECO2_STAMPS)/scan: $(ECO2)/eco2_connect.odb FORCE
+	$(call eco_stamp,$(ECO2)/eco2_connect.odb flow/eco2/scan.tcl $(ECO2_FLOW))
+$(ECO2)/eco2_scan.odb: $(ECO2_STAMPS)/scan
+	$(call eco2_stage,scan)
+$(ECO2_REPORTS)/scan_chains.rpt: $(ECO2)/eco2_scan.odb
+
+$(ECO2_STAMPS)/clock: $(ECO2)/eco2_scan.odb FORCE
+	$(call eco_stamp,$(ECO2)/eco2_scan.odb flow/eco2/clock.tcl $(ECO2_FLOW))
+$(ECO2)/eco2_clock.odb: $(ECO2_STAMPS)/clock
+	$(call eco2_stage,clock)
+
+$(ECO2_STAMPS)/repair: $(ECO2)/eco2_clock.odb FORCE
+	$(call eco_stamp,$(ECO2)/eco2_clock.odb flow/eco2/repair.tcl $(ECO2_FLOW) $(FLOW_TIMING) $(SDC_FILE))
+$(ECO2)/eco2_repair.odb: $(ECO2_STAMPS)/repair
+	$(call eco2_stage,repair)
+$(ECO2)/eco2_repair.def: $(ECO2)/eco2_repair.odb
+
+$(ECO2_STAMPS)/route: $(ECO2)/eco2_repair.odb FORCE
+	$(call eco_stamp,$(ECO2)/eco2_repair.odb flow/eco2/route.tcl $(ECO2_FLOW) $(FLOW_TIMING) $(SDC_FILE))
+$(ECO2)/eco2_route.odb: $(ECO2_STAMPS)/route
+	$(call eco2_stage,route)
+$(ECO2_REPORTS)/eco2_changed_nets.txt: $(ECO2)/eco2_route.odb
+
+$(ECO2_STAMPS)/final: $(ECO2)/eco2_route.odb FORCE
+	$(call eco_stamp,$(ECO2)/eco2_route.odb flow/eco2/final.tcl flow/clock_report.tcl flow/summary.tcl $(ECO2_FLOW) $(FLOW_TIMING) $(SDC_FILE))
+$(ECO2)/final.odb: $(ECO2_STAMPS)/final
+	$(call eco2_stage,final)
+$(ECO2)/final.def $(ECO2)/final.v $(ECO2)/final.spef $(ECO2_REPORTS)/eco2_cells.txt: $(ECO2)/final.odb
+
+# GDS merge of release 1.3
+$(ECO2_STAMPS)/gds: $(ECO2)/final.def FORCE
+	$(call eco_stamp,$(ECO2)/final.def flow/merge_gds.py)
+$(ECO2)/final.gds: $(ECO2_STAMPS)/gds
+	@echo "== eco2 gds"
+	$(GDS_RUN) -rd platform=$(PLATFORM_DIR) -rd results=$(ECO2) -rd design=gec 2>&1 | tee $(ECO2_LOGS)/gds.log
+
+eco2_layout: $(ECO2)/final.gds eco2_picture
+
+# Picture of the used spare cells and the wires routed again
+.PHONY: eco2_picture
+$(ECO2_STAMPS)/picture: $(ECO2)/final.def FORCE
+	$(call eco_stamp,$(ECO2)/final.def $(ECO2_REPORTS)/eco2_cells.txt $(ECO2_REPORTS)/eco2_changed_nets.txt flow/eco2/picture.py flow/settings.tcl)
+$(ECO2)/eco2_cells.png: $(ECO2_STAMPS)/picture
+	@echo "== eco2 picture"
+	$(IMAGE_RUN) flow/eco2/picture.py $(IMAGE_INPUTS) -rd results=$(ECO2) -rd cells=$(ECO2_REPORTS)/eco2_cells.txt -rd nets=$(ECO2_REPORTS)/eco2_changed_nets.txt -rd output=$@ 2>&1 | tee $(ECO2_LOGS)/picture.log
+doc/eco2_cells.png: $(ECO2)/eco2_cells.png
+	cp $< $@
+eco2_picture: doc/eco2_cells.png
+
+endif
+
+# Checks and views of release 1.3
+.PHONY: eco2_early eco2_spare_check eco2_checks eco2_views eco2_lef_check eco2_views_check eco2_views_update
+.PHONY: $(ECO2_FAULTS) eco2_scan_sim eco2_bench eco2_equiv
+
+ifeq ($(filter $(abspath $(RESULTS)),$(abspath $(ECO)) $(abspath $(SPARES)) $(abspath $(ECO2))),)
+
+# Constraints and taps of the rewired design, ahead of routing
+eco2_early: $(ECO2)/eco2_repair.def
+	signoff run signoff/gec_eco2.toml -D build=$(BUILD) --early $(ECO2)/eco2_repair.def $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+
+# Spare use after the fix: used and free spares, and the distance to a free
+# spare of each kind, reported and not held to the bound of 1.2
+eco2_spare_check:
+	$(MAKE) --no-print-directory spare_check SPARE_CHECK_DB=$(ECO2)/final.odb SPARE_CHECK_RELEASE=1.3 \
+	    SPARE_CHECK_REPORTS=$(ECO2_REPORTS) SPARE_CHECK_LOGS=$(ECO2_LOGS)
+
+# Short checks of the netlist and database of release 1.3, against its RTL
+# The spare flops that the fix uses are in the chains, so the scan check
+# counts them, and the equivalence check is told which RTL register each one
+# stands for.
+ECO2_CHECK_TARGETS := check_database supply_check scan_sim reset_sim equiv eco2_spare_check
+eco2_checks: $(ECO2)/final.odb $(ECO2)/final.v $(ECO2)/final.def $(ECO2)/synth_stages $(ECO2_REPORTS)/scan_chains.rpt
+	$(MAKE) --no-print-directory checks CHECK_TARGETS="$(ECO2_CHECK_TARGETS)" \
+	    NETLIST=$(ECO2)/final.v DATABASE=$(ECO2)/final.odb LAYOUT_DEF=$(ECO2)/final.def \
+	    CHAIN_REPORT=$(ECO2_REPORTS)/scan_chains.rpt CHECKS=$(ECO2)/checks \
+	    CHECK_RTL="$(ECO2_RTL)" STAGES=$(ECO2)/synth_stages \
+	    SCAN_SPARE_FLOPS=$$(grep -c . $(ECO2_REPORTS)/eco2_scan_flops.txt) \
+	    EQUIV_REGISTERS=$(ECO2_REPORTS)/eco2_registers.txt
+
+# The scan check of release 1.3 alone, with no prerequisites, so that a test
+# fault can run it on a damaged netlist without the stages being made again
+eco2_scan_sim:
+	$(MAKE) --no-print-directory scan_sim SCAN_SIM_INPUTS=$(ECO2)/checks/models/cells.v NETLIST=$(ECO2)/final.v \
+	    CHAIN_REPORT=$(ECO2_REPORTS)/scan_chains.rpt CHECKS=$(ECO2)/checks \
+	    SCAN_SPARE_FLOPS=$$(grep -c . $(ECO2_REPORTS)/eco2_scan_flops.txt)
+
+# Equivalence of release 1.3 alone, with no prerequisites, for the same reason
+eco2_equiv:
+	@mkdir -p $(ECO2)/checks
+	@echo "== eco2_equiv"
+	EQUIV_REGISTERS=$(ECO2_REPORTS)/eco2_registers.txt $(EQUIV_CHECK) $(ECO2)/final.v $(ECO2)/synth_stages \
+	    $(ECO2)/checks/equiv $(ECO2_RTL) 2>&1 | tee $(ECO2)/checks/equiv.log
+
+# One run of the testbench of release 1.3 in the simulator, with no
+# prerequisites, so that a test fault of the RTL can run it on a damaged copy
+ECO2_BENCH_RUN ?= +test=axil_random +seed=3
+eco2_bench: $(SIM_MODELS)/cells.v
+	@mkdir -p $(ECO2)/bench
+	@echo "== eco2_bench $(ECO2_BENCH_RUN)"
+	@printf '%s\n' $(SIM_SRAMS) tb/models/ICGx1_ASAP7_75t_L.v $(ECO2_RTL) $(ECO2)/tb/gec_tb_checks.sv $(ECO2)/tb/gec_tb.sv > $(ECO2)/bench/files.f
+	$(SIM_RUN) sim --timescale 1ns/1ps -f $(ECO2)/bench/files.f --top gec_tb $(ECO2_BENCH_RUN) 2>&1 | tee $(ECO2)/bench/bench.log
+	@grep -qx 'BENCH PASS' $(ECO2)/bench/bench.log
+
+# Damaged copies of the netlist and layout of release 1.3, one for each test
+# fault: the FREEZE flop taken out of its chain again, on which the scan check
+# must fail, and a used spare input put back on its tie net, on which
+# equivalence must fail
+ECO2_FAULTS := eco2_flop_unchained eco2_input_tied
+$(ECO2_FAULTS):
+	@mkdir -p $(ECO2)/faults $(ECO2_LOGS)
+	@echo "== $@"
+	RESULTS_DIR=$(ECO2) REPORTS_DIR=$(ECO2_REPORTS) ECO2_START_DIR=$(SPARES) ECO2_FAULT_IN=$(ECO2)/final.odb \
+	    ECO2_FAULT_OUT=$(ECO2)/faults/$@ $(PNR_RUN) tests/faults/$@.tcl 2>&1 | tee $(ECO2_LOGS)/$@.log
+
+# Hand-off views of release 1.3, and an abstract that must equal 1.0's
+eco2_views: $(ECO2)/final.odb $(ECO2)/final.v $(ECO2)/final.gds $(ECO2)/final.spef $(ECO2)/final.def
+	$(MAKE) --no-print-directory views RESULTS=$(ECO2) VIEW_INPUTS=
+
+eco2_lef_check:
+	@cmp -s views/gec.lef $(ECO2)/views/gec.lef || \
+	    { echo "eco2_lef_check: FAIL the abstract of release 1.3 differs from views/gec.lef"; exit 1; }
+	@echo "eco2_lef_check: the abstract of release 1.3 equals that of release 1.0, passed"
+
+eco2_views_check:
+	$(MAKE) --no-print-directory views_check RESULTS=$(ECO2)
+	$(MAKE) --no-print-directory eco2_lef_check
+
+eco2_views_update:
+	@mkdir -p views/1.3
+	cp $(addprefix $(ECO2)/views/,$(COMMITTED_VIEWS)) views/1.3/
 
 endif

@@ -25,6 +25,19 @@ gec-eco1,setup_slack_ns,0.023751
 gec-eco1,synth_cells,53950
 gec-eco1,timed_endpoints,56114
 gec-eco1,wire_length_um,468573
+gec-eco2,bench_cycles_per_symbol,160
+gec-eco2,cell_area_um2,9806.39
+gec-eco2,core_area_um2,49335.8
+gec-eco2,die_area_um2,51314.7
+gec-eco2,excepted_endpoints,0
+gec-eco2,exceptions,2
+gec-eco2,hold_slack_ns,0.012005
+gec-eco2,period_ns,0.727
+gec-eco2,power_mw,121.758
+gec-eco2,setup_slack_ns,0.02372
+gec-eco2,synth_cells,53969
+gec-eco2,timed_endpoints,56118
+gec-eco2,wire_length_um,470064
 gec-spares,bench_cycles_per_symbol,160
 gec-spares,cell_area_um2,9806.39
 gec-spares,core_area_um2,49335.8

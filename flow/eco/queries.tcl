@@ -153,3 +153,60 @@ proc cell_names {} {
     }
     return $names
 }
+
+# Return the scan input or scan output that a net reaches through buffers
+# The hold buffers of the frozen layout can stand between two flops of a
+# chain, so the search goes through buffers and delay cells.
+proc scan_sink {net {depth 0}} {
+    global scan_flops
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend found [list port $bterm {}]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $scan_flops $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $iterm {}]
+        } elseif {$depth < 8 && [regexp {^(BUF|HB)} $master]} {
+            foreach entry [scan_sink [[$inst findITerm Y] getNet] [expr {$depth + 1}]] {
+                lassign $entry kind sink path
+                lappend found [list $kind $sink [linsert $path 0 $iterm]]
+            }
+        }
+    }
+    return $found
+}
+
+# Trace every chain from its scan input to its scan output, as a dict of
+# chain -> {clock port, flops in order}
+proc trace_chains {} {
+    global scan_chain_count
+    set block [ord::get_db_block]
+    set chains {}
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set flops {}
+        while 1 {
+            set sinks [scan_sink $net]
+            if {[llength $sinks] != 1} {
+                error "scan chains: chain $chain reaches [llength $sinks] scan inputs after [llength $flops] flops"
+            }
+            lassign [lindex $sinks 0] kind sink path
+            if {$kind eq "port"} {
+                break
+            }
+            set inst [$sink getInst]
+            lappend flops $inst
+            set net [[$inst findITerm QN] getNet]
+        }
+        set clock [clock_port [[[lindex $flops 0] findITerm CLK] getNet]]
+        dict set chains $chain [list $clock $flops]
+    }
+    return $chains
+}
