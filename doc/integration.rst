@@ -12,9 +12,53 @@ are on the north edge. The ports and registers are specified in
 The figures below come from release run 018: the routed layout of commit
 5d3d23b (release 1.0) and its whole sign-off run, which gave SIGNOFF PASS
 with ``--release``. The layout equals that of commit a53a498 (run 011).
-Release 1.1 changes the block by an ECO on that layout, and release 1.2 adds
-spare cells to the layout of 1.1. The sections Release 1.2 and Release 1.1
-below give what each changes for you.
+Release 1.1 changes the block by an ECO on that layout, release 1.2 adds
+spare cells to the layout of 1.1, and release 1.3 rewires some of them in
+metal only. The sections Release 1.3, Release 1.2 and Release 1.1 below give
+what each changes for you.
+
+Release 1.3
+===========
+
+Release 1.3 adds CTRL.FREEZE (bit 1). While it is 1, the four counters hold,
+so software can read them as one consistent set (*gec interface*, Freezing
+the counters). The change is made in metal only: 14 spare cells of release
+1.2 are rewired and 42 nets routed again, and every cell of 1.2, spare or
+fill, keeps its kind and place. *gec specification*, Metal fix of release
+1.3, gives the logic and the flow.
+
+What stays as it was in release 1.2:
+
+* the base layers, so a 1.3 wafer can start from the masks of 1.2 below M1;
+* the outline, the pins and the power grid (M8 and M9), and the layers V7, M8
+  and V8 as well, so the abstract LEF of 1.3 is byte for byte that of 1.0 to
+  1.2;
+* the clock trees, except that one spare flop joins an axil_clk leaf, which
+  moves the mean axil_clk latency by 0.1 ps (245.5 ps at SS, from the
+  project's clock report) and leaves clk's as it was;
+* the throughput (160 cycles a symbol), the drop (1.33% VDD, 1.31% VSS),
+  utilization (66.20%), leakage (1.488 mW at TT) and the power on the
+  workload (121.76 mW).
+
+What changes:
+
+* The register map: CTRL bit 1 is FREEZE and reads back. It reads 0 in
+  releases 1.0 to 1.2, so software tells 1.3 from them by writing FREEZE and
+  reading CTRL. FREEZE is 0 after either reset, so software that never writes
+  it sees release 1.2.
+* The masks M1 to M7 and V1 to V6, thirteen in all.
+* The Liberty models, in ``views/1.3``. They have the arcs of 1.2, 392 in
+  each, with values within about 1 ps of 1.2's.
+* Scan chain 15 takes the FREEZE flop after ``u_regs.bresp_q[1]`` and grows
+  from 459 to 460 flops. It changes from odd to even length, so its
+  ``scan_out`` now gives a bit true rather than inverted. The longest chain,
+  and so the shift length, stays at 865 cycles.
+
+The spares left for the next fix are 41 or 42 of every kind but AND2 (34
+left) and AO32 (39). The fix took eight AND2 cells, one a cluster, so the
+AND2 that lies nearest a cell of the north strip can now be up to 94 um away,
+against 26 to 28 um for every kind untouched. ``make eco2_spare_check``
+reports the spares used and left in each cluster.
 
 Release 1.2
 ===========

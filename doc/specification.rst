@@ -533,6 +533,13 @@ stall bit is the only new load on ``m_axis_code_tready``, one gate in front of
 one flop, because that input is already the most critical path of the block
 (see Budgets, coded stream).
 
+Release 1.3 adds CTRL.FREEZE, whose timing *gec interface*, section Freezing
+the counters, gives. The core control gates each figure as it registers it
+beside its counter: while FREEZE is 1 the register takes 0, so the counters
+add nothing. FREEZE sits in the AXI4-Lite register block on axil_clk and
+reaches the core control as a path of one clk period, as ENABLE does. The
+two upper bits of the node byte figure are always 0 and need no gate.
+
 Clocks
 ======
 
@@ -924,9 +931,12 @@ core.
 
 Every cell is named ``spare_cNN_KIND`` for cluster NN, and the tie nets
 ``spare_cNN_lo`` and ``spare_cNN_hi``, so that the next fix finds them by
-name. Every input of a spare cell is tied to a tie cell of its own cluster:
+name. Every input of a free spare cell is tied to a tie cell of its own cluster:
 the flops' clock, data, scan input and scan enable to the tie-high, every
-other input to the tie-low. Every output is left unconnected. The spare flops
+other input to the tie-low. Every output is left unconnected. A spare is used
+once an output is connected or an input is on a net that no tie cell drives.
+A used spare must have every input on a net of the fix or on a tie net of its
+own cluster, and every output on a net that it alone drives. The spare flops
 therefore hold still with their clock high, and they are in no scan chain and
 on no clock tree. The sweep of the ECO flow, which removes gates that drive
 nothing, never removes a cell named ``spare_``.
@@ -995,7 +1005,11 @@ free site, with every cell of 1.1 locked.
 That gives 42 clusters and 756 spare cells, 1.25% of the 60,553 placed cells
 of release 1.2, against the 1% to 2% that a spare-cell base usually carries.
 The spare check (``make spare_check``) measures the distance from every
-standard cell to its nearest complete cluster and fails above 30 um.
+standard cell to its nearest complete cluster and fails above 30 um. A
+cluster counts as complete with its used and free cells, so the bound holds
+after a fix too. ``make eco2_spare_check`` runs the check on release 1.3,
+where used spares are allowed and the distance to the nearest free spare of
+each kind is reported but not held to a bound.
 
 The wires of release 1.1 stay in place, so a spare input needs a free place
 for a via to M2 on a track that crosses it. The placement checks each input
@@ -1013,6 +1027,79 @@ the chains can take the flops. It puts each new flop into the shortest chain
 of its clock that has a flop within 30 um, and into the nearest chain only
 where no short chain is that close. The ECO's record gives the chain lengths
 before and after.
+
+Metal fix of release 1.3
+========================
+
+Release 1.3 makes CTRL.FREEZE with 14 spare cells of release 1.2 and new
+metal only. Every cell of 1.2, spare or fill, keeps its kind and place, so
+the base layers are those of 1.2. The fix is a sequence of scripts in
+``flow/eco2/`` on the routed database of 1.2.
+
+1. ``find.tcl`` finds the nets by query and stops on anything it does not
+   find as expected. The gated figures are the D nets of the seven count
+   registers. The CTRL load, its inverse and the reset term are the inputs
+   of ENABLE's next-state gate (an AO33), each checked by the cell that drives
+   it, and write data bit 1 is the gate that selects it in the netlist of
+   1.1. The read-back joins the next-state gate of read data bit 1, whose
+   okay and transfer terms it shares with bit 0. Address bits 4:2 and the
+   core reset come from their registers, through an inverter where the
+   polarity needs one. It then takes the nearest free spare of each kind for
+   each role.
+2. ``connect.tcl`` moves the used spare inputs from their tie nets to the
+   nets of the plan and connects their outputs.
+3. ``scan.tcl`` puts the FREEZE flop into a chain, as Scan chains in later
+   ECOs asks, and ``clock.tcl`` puts its clock pin on the axil_clk leaf of
+   its nearest neighbour.
+4. ``repair.tcl`` first buffers the far loads of any net of a used spare
+   whose estimated slew is over 200 ps, with the free BUFx4 spare nearest
+   their centre, because the routed slew reads higher than the estimate and
+   the library's limit is 320 ps. It then times every path through a used
+   spare and puts a free spare buffer before any hold endpoint below its
+   margin (10 ps). A setup path below its margin (20 ps) cannot be mended
+   without moving a cell, so it is reported as a miss.
+5. ``route.tcl`` routes again only the nets on a used spare and the tie nets
+   of their clusters, and ``final.tcl`` writes the design and its reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Role
+     - Cell
+     - Function
+   * - ``freeze``
+     - SDFHx1
+     - FREEZE, on axil_clk; its QN output is FREEZE inverted
+   * - ``freeze_true``
+     - INVx1
+     - FREEZE in true polarity
+   * - ``freeze_hold``
+     - AND2x2
+     - reset term and not CTRL load
+   * - ``freeze_next``
+     - AO32x1
+     - next state, reset and load and write data bit 1, or hold and FREEZE
+   * - ``read_select``
+     - AO32x1
+     - address bit 2, out of core reset, and FREEZE (B inputs tied low)
+   * - ``read_data``
+     - AO32x1
+     - address bits 4 and 3 at 0 and the above, or the read data of bit 1 as
+       it was
+   * - ``count_0`` to ``count_6``
+     - AND2x2
+     - each count figure and FREEZE inverted, into its count register
+   * - ``slew_0``
+     - BUFx4
+     - FREEZE inverted to the seven count gates, which lie 30 to 66 um from
+       the flop (598 ps of estimated slew without it, 173 ps with it)
+
+The fix uses one flop, one inverter, one buffer, eight AND2 and three AO32
+cells. A metal
+fix of this kind needs the AND2 most, one per gated register, so a cluster's
+single AND2 decides how far the gates reach: the seven count gates come from
+seven clusters, up to 66 um from their registers.
 
 Budgets
 =======

@@ -216,14 +216,110 @@ by its name and checks that:
 * every standard cell, spares, fill and taps aside, lies within 30 um
   (Manhattan, cell centre to cluster centre) of a complete cluster.
 
-Two faults of the release 1.2 configuration damage a copy of the routed
+The level of each tie net is the Liberty function of the pin that drives it,
+and the net's name must agree with it. On release 1.2 no spare may be used.
+The check also writes ``spare_use.rpt``: the spares used and left of each
+kind in each cluster, and for each kind the largest distance from a standard
+cell to a free spare of that kind, which is reported and is not a gate.
+
+Three faults of the release 1.2 configuration damage a copy of the routed
 database and see the check fail on it: ``spare_cluster_missing`` takes out
 the cluster whose loss leaves the most cells beyond the bound (cluster c08,
-1,179 cells beyond it, the farthest at 43.5 um), and ``spare_input_floating``
-takes one spare input off its tie net. The short checks of release 1.2 run
+1,179 cells beyond it, the farthest at 43.5 um), ``spare_input_floating``
+takes one spare input off its tie net, and ``spare_tie_swapped`` moves one
+input from its cluster's tie-low net to the tie-high net. The short checks of release 1.2 run
 the scan shift through every chain of its netlist, with the spare flops
 outside the chains, the four-state reset, the floorplan and scan check and
 equivalence with the RTL of 1.1.
+
+Release 1.3
+===========
+
+Release 1.3 adds CTRL.FREEZE (*gec interface*, Freezing the counters). Its
+testbench changes are a patch, ``eco/gec_eco2_tb.patch``, applied after those
+of release 1.1 (``make eco2_sources``), and written from *gec interface*
+without reading the RTL. The sign-off command allows twelve runs, so the
+FREEZE checks run at the end of ``test=axil_random``, as the CODE_STALLS
+checks of 1.1 joined the runs that drive their case. ``+test=freeze`` runs
+the same checks alone, for debugging.
+
+The testbench follows FREEZE at the ports. A CTRL write with WSTRB bit 0
+changes it at the clk edge F two edges after the later of its AW and W
+handshakes, a core reset holds it at 0, and an AXI reset clears it at e3.
+Every stall, code beat and beat with TLAST that falls while FREEZE is 1 is
+counted apart, and each counter is compared with the testbench's own count
+less those events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+   * - register
+     - bit 1 reads back, and the other bits read 0 after a write of all ones;
+       a write with WSTRB bit 0 clear, or with no strobe, leaves FREEZE; FREEZE
+       and ENABLE set and cleared apart, with STATUS.RUNNING read each time
+   * - NODE_BYTES at F
+     - with the node input empty, a beat timed so that F falls on its second
+       valid byte (t + 4), once to set FREEZE and once to clear it
+   * - code counters at F
+     - TREADY held low until the wanted beat waits at the port, then raised
+       exactly at F - 1 and F: two beats with TLAST at F, a TLAST beat at
+       F - 1 with the next packet's first beat at F, and a stall across both
+       edges, set with W three cycles after AW and cleared with AW after W,
+       so that the later handshake defines F. Each placement is checked at
+       the port and has its own message.
+   * - core reset
+     - with FREEZE set, CTRL writes during the reset are SLVERR, CTRL reads 0
+       during it, in the first cycle after it and later, and the counters read
+       0
+   * - AXI reset
+     - with FREEZE set during a stall, CTRL reads 0 in the first cycle after
+       the reset, and the counts are exact afterwards
+   * - workload with a freeze
+     - the whole case with random TREADY and FREEZE set over subtrees 3 to 6;
+       both edges fall while no node byte can be taken, so the frozen node
+       bytes are those of subtrees 3 to 6 (94); the code stays bit-exact and
+       each counter equals the case's count less the frozen events
+
+Four faulty copies of the patched RTL are ``[[fault]]`` entries of the
+release 1.3 configuration. Each applies its patch in ``tests/faults/`` to the
+build's copy and runs ``test=axil_random`` in the simulator (``make
+eco2_bench``), which must fail with the message of its own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First message
+   * - ``eco2_stalls_count_frozen``, CODE_STALLS counts while frozen
+     - CODE_STALLS with FREEZE set between two beats
+   * - ``eco2_freeze_wrong_bit``, FREEZE read back on bit 2
+     - CTRL read-back of FREEZE alone
+   * - ``eco2_freeze_kept_by_axi_reset``, the AXI reset keeps FREEZE
+     - CTRL in the first cycle after an AXI reset with FREEZE set
+   * - ``eco2_freeze_late``, the counts gated one clk cycle late
+     - NODE_BYTES with FREEZE set at the second byte of a beat
+
+The model's register file holds CTRL with ENABLE and FREEZE, written with
+WSTRB bit 0 only, and its self-test checks that. The model has no notion of
+time, so the counts less the frozen events come from the testbench.
+
+Two faults of the layout of release 1.3 are in its configuration too.
+``eco2_flop_unchained`` takes the FREEZE flop out of its scan chain in a copy
+of the netlist, and the scan shift check (``make eco2_scan_sim``) fails on
+chain 15. ``eco2_input_tied`` puts the FREEZE input of a count gate back on
+its cluster's tie-low net in the layout, which the spare check accepts as a
+constant, and the sign-off command's equivalence check fails on it. The
+project's own equivalence check (``make eco2_equiv``) gave no answer on that
+netlist after 935 s, which it counts as a failure but which is no
+counterexample. It is told which RTL register the used spare flop stands for
+(``EQUIV_REGISTERS``), and fails when the register or the flop is missing.
+
+The whole sign-off run of release 1.3 (run 033) covers 99.8% of the lines
+and 99.9% of the branches, every line and branch of the FREEZE change among
+them, and catches 30 of 30 and 20 of 20 mutants. Its draw put no mutant into
+the FREEZE change, as for 1.1, so the four faults above stand in for one.
 
 Known weaknesses
 ================
@@ -242,13 +338,27 @@ Known weaknesses
   only 0x0010 is read and CTRL is not read in the first cycle after the
   reset. The patch keeps its own reads out of such pairs and leaves that
   check as it is.
-* The spare check tells a tie-high from a tie-low cell by the names of the
-  tie kinds in the settings, not from the Liberty function, so a settings
-  file that named the wrong kit cell for a tie kind would not be caught by
-  it.
-* The spare check measures from each cell's centre to the centre of the
-  cluster, not to the nearest spare of the kind a fix needs, which can lie a
-  few um farther.
+* The spare check's 30 um bound measures from each cell's centre to the
+  centre of the cluster. The distance to the nearest free spare of each kind
+  is reported beside it but is not a gate.
+* A used spare may take a constant from either tie net of its own cluster,
+  so an input that a fix forgot on its tie net passes the spare check. The
+  equivalence checks find it (the fault ``eco2_input_tied`` of release 1.3).
+  The spare check reads connectivity only, and the SS Liberty only.
+* The FREEZE checks pin NODE_BYTES to the clk edge only at the second byte
+  of a beat that enters an empty node input. During the checks of the code
+  counters the node count is not known, so it is checked again only after
+  the next core reset has cleared it.
+* No code beat is placed exactly on the edge at which an AXI reset clears
+  FREEZE, only stalls. CTRL writes with FREEZE in the order-free windows
+  around a core reset are not checked for their effect.
+* Each FREEZE edge is checked with one placement of events on each side.
+  A copy of the RTL in which FREEZE acts one cycle late is caught; one in
+  which it acts one cycle early was not run.
+* The FREEZE checks rely on two behaviours that *gec interface* leaves free:
+  the register block offers AWREADY and WREADY again one axil_clk cycle after
+  a B handshake, and the output sends queued beats back to back. If either
+  changed, the checks would fail with a placement message rather than pass.
 
 * The main testbench alone leaves three mutants alive, and the release bars
   count only it (93.3% and 95.0%). Two hold a clock gate's enable at 1, which

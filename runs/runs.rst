@@ -356,3 +356,15 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 60,553
      - 9,806 cells
+   * - 033
+     - working tree of 173c16a
+     - release 1.3: metal fix to GDS and views, whole sign-off run with
+       ``--record`` (faults failed on an outdated fault script, then 6 of 6
+       alone), short and early checks (``033-metal-fix.rst``)
+     - +23.7 (1.3)
+     - 0
+     - 30.8 / 12.0
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 60,553 (14 spares used)
+     - 9,806 cells, 66.20%
