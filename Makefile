@@ -910,7 +910,9 @@ $(ECO2)/final.gds: $(ECO2_STAMPS)/gds
 	@echo "== eco2 gds"
 	$(GDS_RUN) -rd platform=$(PLATFORM_DIR) -rd results=$(ECO2) -rd design=gec 2>&1 | tee $(ECO2_LOGS)/gds.log
 
-eco2_layout: $(ECO2)/final.gds eco2_picture
+# The layout of 1.3 needs no RTL, but its sign-off configuration reads the
+# design description and the synthesized netlist, so they are built with it
+eco2_layout: $(ECO2)/final.gds eco2_picture $(ECO2)/synth.v
 
 # Picture of the used spare cells and the wires routed again
 .PHONY: eco2_picture
@@ -932,7 +934,7 @@ endif
 ifeq ($(filter $(abspath $(RESULTS)),$(abspath $(ECO)) $(abspath $(SPARES)) $(abspath $(ECO2))),)
 
 # Constraints and taps of the rewired design, ahead of routing
-eco2_early: $(ECO2)/eco2_repair.def
+eco2_early: $(ECO2)/eco2_repair.def $(ECO2)/synth.v
 	signoff run signoff/gec_eco2.toml -D build=$(BUILD) --early $(ECO2)/eco2_repair.def $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
 
 # Spare use after the fix: used and free spares, and the distance to a free
