@@ -368,3 +368,37 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router, 0 deck beyond stock
      - 60,553 (14 spares used)
      - 9,806 cells, 66.20%
+   * - 034
+     - clean clone of f01a8e7
+     - CI: failed at the early check of 1.3, whose design description the
+       layout target had not built (3,062 s, beside a release run that was
+       stopped)
+     - +23.7 (1.3)
+     - 0
+     - 
+     - 0
+     - 0 router
+     - 60,553
+     - 9,806 cells
+   * - 035
+     - clean clone of 080de95
+     - release 1.3: all four releases built, ``signoff run --release`` on
+       each, short and view checks, views (``035-release-1.3.rst``)
+     - +23.7 (1.3)
+     - 0
+     - 30.8 / 12.0
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 60,553
+     - 9,806 cells, 66.20%
+   * - 036
+     - clean clone of 080de95
+     - CI: all four releases through routing and GDS, early checks, sign-off
+       CI checks, short checks (3,339 s, beside run 035)
+     - +23.7 (1.3)
+     - 0
+     - 30.8 / 12.0
+     - 0
+     - 0 router
+     - 60,553
+     - 9,806 cells
