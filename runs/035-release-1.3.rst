@@ -41,6 +41,23 @@ compared 15 figures of run 033 with ``runs/signoff.csv``; all six faults of
 carries the release flag, and the clone's files were unchanged at the end. The LEF of 1.3 equals ``views/gec.lef`` and the
 committed views of 1.3 equal the rebuilt ones.
 
+Lines of the ``gec-eco2`` release run:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 197 s
+   PASS  slack        36 of 36 items passed, 217 s
+   PASS  frozen       12 of 12 items passed, 274 s
+   PASS  lvs          7 of 7 items passed, 410 s
+   PASS  rtl          7 of 7 items passed, 542 s
+   PASS  equiv        6 of 6 items passed, 616 s
+   PASS  ir           2 of 2 items passed, 872 s
+   PASS  drc          3 of 3 items passed, 985 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 480 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS gec-eco2: 32 passed; not applicable: antenna, levels
+
 CI run 034, on commit f01a8e7, failed at the early check of release 1.3: from
 an empty build folder ``make eco2_layout`` made the layout of 1.3 without its
 design description, which the check reads, because the fix needs no RTL. The
