@@ -15,8 +15,9 @@ EQUIV_RUN = eqcheck
 
 # Short simulations: $(call sim_rtl,TOP,FILE_LIST,PLUSARGS), sim_netlist alike
 # Netlists run from X with the kit's cell functions and no timing.
-sim_rtl = $(SIM_RUN) sim -f $(2) --top $(1) $(3)
-sim_netlist = $(SIM_RUN) sim -nospecify -f $(2) --top $(1) $(3)
+# Threads are pinned so that runs repeat and leave room for others.
+sim_rtl = $(SIM_RUN) sim --threads 4 --build-threads 4 -f $(2) --top $(1) $(3)
+sim_netlist = $(SIM_RUN) sim --threads 4 --build-threads 4 -nospecify -f $(2) --top $(1) $(3)
 
 # Equivalence with the RTL: tools/equiv.sh NETLIST STAGES WORK SOURCES..
 # STAGES is the folder that synthesis writes beside its netlist.
