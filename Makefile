@@ -326,75 +326,44 @@ model:
 	python3 model/gec_model.py --self-test --check
 
 # Continuous integration: the model, the workload at L = 32 and 16, the flow
-# at full size to GDS, the early constraint check, the layout checks of the
-# sign-off command, and the short checks of the routed netlist, for release
-# 1.0, then for the ECO of release 1.1, then for the spare cells of release
-# 1.2, then for the metal fix of release 1.3. A miss that signoff/pending lists
-# leaves the verdict open and the run passing.
+# of release 1.4 at full size to GDS, its early constraint check, the
+# sign-off checks of the bench, coverage, mutants and layout, its short
+# checks and the lockstep check against 1.3. A miss that signoff/pending lists
+# leaves the verdict open and the run passing. The layouts of 1.0 to 1.3, all
+# made from the same RTL and scripts, are left to make signoff, which builds
+# and signs off every release.
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants,size,structure,placement,macros,grid,routing,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions
-SIGNOFF_ECO_CI_CHECKS := $(SIGNOFF_CI_CHECKS),frozen,goals
-
-# Release 1.2 has the design and bench of 1.1, which CI has just run, so its
-# CI checks are those of the layout, and the bench, whose throughput figure
-# the goals check reads
-SIGNOFF_SPARES_CI_CHECKS := lock,design,bench,size,structure,placement,macros,grid,routing,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions,frozen,goals
-
-# Release 1.3 has a bench of its own, so its CI checks are those of 1.2 with
-# the bench of the FREEZE RTL; coverage and mutants of 1.3 are left to make
-# signoff
-SIGNOFF_ECO2_CI_CHECKS := $(SIGNOFF_SPARES_CI_CHECKS)
 ci:
 	@echo "== ci: model"
 	$(MAKE) --no-print-directory model
 	@echo "== ci: array sizes"
 	$(MAKE) --no-print-directory lanes
-	@echo "== ci: layout"
-	$(MAKE) --no-print-directory layout
+	@echo "== ci: layout of release 1.4"
+	$(MAKE) --no-print-directory power_layout
 	@echo "== ci: early"
-	$(MAKE) --no-print-directory early SIGNOFF_OUT=$(BUILD)/signoff/early
+	$(MAKE) --no-print-directory power_early SIGNOFF_OUT=$(BUILD)/signoff/power_early
 	@echo "== ci: sign-off checks"
-	signoff run signoff/gec.toml -D build=$(BUILD) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
+	signoff run signoff/gec_power.toml -D build=$(BUILD) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/power_ci
 	@echo "== ci: short checks"
-	$(MAKE) --no-print-directory checks
-	@echo "== ci: eco layout"
-	$(MAKE) --no-print-directory eco_layout
-	@echo "== ci: eco early"
-	$(MAKE) --no-print-directory eco_early SIGNOFF_OUT=$(BUILD)/signoff/eco_early
-	@echo "== ci: eco sign-off checks"
-	signoff run signoff/gec_eco1.toml -D build=$(BUILD) --only $(SIGNOFF_ECO_CI_CHECKS) --out $(BUILD)/signoff/eco_ci
-	@echo "== ci: eco short checks"
-	$(MAKE) --no-print-directory eco_checks
-	@echo "== ci: spare layout"
-	$(MAKE) --no-print-directory spares_layout
-	@echo "== ci: spare early"
-	$(MAKE) --no-print-directory spares_early SIGNOFF_OUT=$(BUILD)/signoff/spares_early
-	@echo "== ci: spare sign-off checks"
-	signoff run signoff/gec_spares.toml -D build=$(BUILD) --only $(SIGNOFF_SPARES_CI_CHECKS) --out $(BUILD)/signoff/spares_ci
-	@echo "== ci: spare short checks"
-	$(MAKE) --no-print-directory spares_checks
-	@echo "== ci: metal fix layout"
-	$(MAKE) --no-print-directory eco2_layout
-	@echo "== ci: metal fix early"
-	$(MAKE) --no-print-directory eco2_early SIGNOFF_OUT=$(BUILD)/signoff/eco2_early
-	@echo "== ci: metal fix sign-off checks"
-	signoff run signoff/gec_eco2.toml -D build=$(BUILD) --only $(SIGNOFF_ECO2_CI_CHECKS) --out $(BUILD)/signoff/eco2_ci
-	@echo "== ci: metal fix short checks"
-	$(MAKE) --no-print-directory eco2_checks
+	$(MAKE) --no-print-directory power_checks
+	@echo "== ci: lockstep against release 1.3"
+	$(MAKE) --no-print-directory power_lockstep
 	@echo "ci: all passed"
 
-# Whole sign-off runs of releases 1.0 to 1.3, with the short checks and
+# Whole sign-off runs of releases 1.0 to 1.4, with the short checks and
 # the view checks of each, outside CI
 # The views are built first, so that each sign-off run compares those in
 # views/ with them. Every run and check goes ahead after a failure, and the
 # target fails at the end. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
-signoff: layout views eco_layout eco_views spares_layout spares_views eco2_layout eco2_views
+signoff: layout views eco_layout eco_views spares_layout spares_views eco2_layout eco2_views power_layout power_views
 	@failed=""; \
-	for config in gec gec_eco1 gec_spares gec_eco2; do \
+	for config in gec gec_eco1 gec_spares gec_eco2 gec_power; do \
 	    echo "== signoff: $$config"; \
 	    signoff run signoff/$$config.toml -D build=$(BUILD) --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
 	done; \
-	for target in checks views_check eco_checks eco_views_check spares_checks spares_views_check eco2_checks eco2_views_check; do \
+	for target in checks views_check eco_checks eco_views_check spares_checks spares_views_check eco2_checks eco2_views_check \
+	        power_reference power_checks power_views_check power_lockstep power_lockstep_fault; do \
 	    echo "== signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -634,7 +603,7 @@ $(ECO)/final.gds: $(ECO_STAMPS)/gds
 
 # Picture of the ECO's cells on the layout
 $(ECO_STAMPS)/picture: $(ECO)/final.def FORCE
-	$(call eco_stamp,$(ECO)/final.def $(ECO_REPORTS)/eco_cells.txt flow/eco/picture.py)
+	$(call eco_stamp,$(ECO)/final.def $(ECO_REPORTS)/eco_cells.txt flow/eco/picture.py flow/settings.tcl)
 $(ECO)/eco_cells.png: $(ECO_STAMPS)/picture
 	@echo "== eco picture"
 	$(IMAGE_RUN) flow/eco/picture.py $(IMAGE_INPUTS) -rd results=$(ECO) -rd cells=$(ECO_REPORTS)/eco_cells.txt -rd output=$@ 2>&1 | tee $(ECO_LOGS)/picture.log
@@ -917,10 +886,10 @@ eco2_layout: $(ECO2)/final.gds eco2_picture $(ECO2)/synth.v
 # Picture of the used spare cells and the wires routed again
 .PHONY: eco2_picture
 $(ECO2_STAMPS)/picture: $(ECO2)/final.def FORCE
-	$(call eco_stamp,$(ECO2)/final.def $(ECO2_REPORTS)/eco2_cells.txt $(ECO2_REPORTS)/eco2_changed_nets.txt flow/eco2/picture.py flow/settings.tcl)
+	$(call eco_stamp,$(ECO2)/final.def $(ECO2_REPORTS)/eco2_cells.txt $(ECO2_REPORTS)/eco2_changed_nets.txt flow/eco/picture.py flow/settings.tcl)
 $(ECO2)/eco2_cells.png: $(ECO2_STAMPS)/picture
 	@echo "== eco2 picture"
-	$(IMAGE_RUN) flow/eco2/picture.py $(IMAGE_INPUTS) -rd results=$(ECO2) -rd cells=$(ECO2_REPORTS)/eco2_cells.txt -rd nets=$(ECO2_REPORTS)/eco2_changed_nets.txt -rd output=$@ 2>&1 | tee $(ECO2_LOGS)/picture.log
+	$(IMAGE_RUN) flow/eco/picture.py $(IMAGE_INPUTS) -rd results=$(ECO2) -rd cells=$(ECO2_REPORTS)/eco2_cells.txt -rd nets=$(ECO2_REPORTS)/eco2_changed_nets.txt -rd output=$@ 2>&1 | tee $(ECO2_LOGS)/picture.log
 doc/eco2_cells.png: $(ECO2)/eco2_cells.png
 	cp $< $@
 eco2_picture: doc/eco2_cells.png
@@ -1009,3 +978,270 @@ eco2_views_update:
 	cp $(addprefix $(ECO2)/views/,$(COMMITTED_VIEWS)) views/1.3/
 
 endif
+
+# Release 1.4: standard-cell power recovered, in a new layout of the same
+# outline, pins and abstract
+# The RTL is that of 1.3 with the power patch on top, and the bench is that
+# of 1.3. The stages of 1.0, synthesis to routing, run on it in a folder of
+# their own through a second make with RESULTS and RTL in place of 1.0's. The
+# Vt and size recovery, the spare cells of 1.2, the GDS and the views then
+# follow in build/gec_power.
+POWER := $(BUILD)/gec_power
+POWER_LAYOUT := $(POWER)/layout
+POWER_REPORTS := $(POWER)/reports
+POWER_LOGS := $(POWER)/logs
+POWER_STAMPS := $(POWER)/stamps
+POWER_PATCHES := $(ECO2_PATCHES) eco/gec_power_rtl.patch
+POWER_RTL := $(patsubst rtl/%,$(POWER)/rtl/%,$(RTL))
+POWER_SETTINGS := flow/power/settings.tcl
+POWER_FLOW := $(POWER_SETTINGS) views/gec.lef $(FLOW_COMMON)
+
+.PHONY: power_sources power_synth power_place power_route power_layout power_picture power_paths
+
+ifeq ($(filter $(abspath $(RESULTS)),$(abspath $(ECO)) $(abspath $(SPARES)) $(abspath $(ECO2)) $(abspath $(POWER)) $(abspath $(POWER_LAYOUT))),)
+
+# Patched copies of the RTL and the bench, and their design description
+$(POWER_STAMPS)/sources: FORCE
+	$(call eco_stamp,$(RTL) $(sort $(wildcard tb/*.sv)) design.json $(POWER_PATCHES))
+$(POWER)/design.json: $(POWER_STAMPS)/sources
+	@echo "== power sources"
+	rm -rf $(POWER)/rtl $(POWER)/tb
+	cp -r rtl tb $(POWER)/
+	for patch in $(POWER_PATCHES); do \
+	    patch -p1 -d $(POWER) --no-backup-if-mismatch < $$patch; \
+	done
+	sed -e 's#"rtl/#"$(POWER)/rtl/#g' -e 's#"tb/gec_#"$(POWER)/tb/gec_#g' design.json > $@
+$(POWER_RTL): $(POWER)/design.json
+power_sources: $(POWER)/design.json
+
+# Synthesis to routing, by the stages of 1.0 with the settings of 1.4
+POWER_STAGES = RELEASE_SETTINGS=$(POWER_SETTINGS) $(MAKE) --no-print-directory RESULTS=$(POWER_LAYOUT) \
+    RTL="$(POWER_RTL)" FLOW_COMMON="$(POWER_FLOW)"
+power_synth: $(POWER)/design.json
+	$(POWER_STAGES) synth
+power_place: $(POWER)/design.json
+	$(POWER_STAGES) place
+power_route: $(POWER)/design.json
+	$(POWER_STAGES) place route
+$(POWER_LAYOUT)/synth.v $(POWER_LAYOUT)/synth_stages: power_synth
+$(POWER_LAYOUT)/placed.def $(POWER_LAYOUT)/placed.v $(POWER_LAYOUT)/reports/scan_chains.rpt: power_place
+$(POWER_LAYOUT)/final.odb $(POWER_LAYOUT)/final.spef: power_route
+
+# Run one stage after routing, with its log and runtime
+define power_stage
+	@mkdir -p $(POWER_REPORTS) $(POWER_LOGS)
+	@echo "== power $(1)"
+	@start=$$(date +%s.%N); \
+	RESULTS_DIR=$(POWER) REPORTS_DIR=$(POWER_REPORTS) RELEASE_SETTINGS=$(POWER_SETTINGS) $(2) \
+	    $(PNR_RUN) $(3) 2>&1 | tee $(POWER_LOGS)/$(1).log; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%-20s %8.1f s\n", "power_$(1)", end - start }' >> $(POWER_REPORTS)/runtime.txt
+endef
+
+# Vt and size recovery on the routed layout
+# The spare stages read final.odb in their start folder, so the recovered
+# database is linked there under that name.
+POWER_RECOVERED := $(POWER)/recover
+$(POWER_STAMPS)/recover: $(POWER_LAYOUT)/final.odb $(POWER_LAYOUT)/final.spef FORCE
+	$(call eco_stamp,$(POWER_LAYOUT)/final.odb $(POWER_LAYOUT)/final.spef flow/power/recover.tcl flow/spares/settings.tcl constraints/gec_shift.sdc $(POWER_FLOW) $(FLOW_TIMING) $(SDC_FILE))
+$(POWER_RECOVERED)/final.odb: $(POWER_STAMPS)/recover
+	@mkdir -p $(POWER_RECOVERED)
+	$(call power_stage,recover,RESULTS_DIR=$(POWER_RECOVERED) RECOVER_START=$(POWER_LAYOUT)/final.odb,flow/power/recover.tcl)
+	ln -f $(POWER_RECOVERED)/recover.odb $@
+
+# Spare clusters, ties, routing of the tie nets and fill, by the rules of 1.2
+POWER_SPARES_FLOW := flow/spares/settings.tcl flow/spares/queries.tcl $(POWER_FLOW)
+$(POWER_STAMPS)/spares_place: $(POWER_RECOVERED)/final.odb FORCE
+	$(call eco_stamp,$(POWER_RECOVERED)/final.odb flow/spares/place.tcl $(POWER_SPARES_FLOW))
+$(POWER)/spares_place.odb: $(POWER_STAMPS)/spares_place
+	$(call power_stage,spares_place,SPARES_START_DIR=$(POWER_RECOVERED),flow/spares/place.tcl)
+
+$(POWER_STAMPS)/spares_tie: $(POWER)/spares_place.odb FORCE
+	$(call eco_stamp,$(POWER)/spares_place.odb flow/spares/tie.tcl $(POWER_SPARES_FLOW))
+$(POWER)/spares_tie.odb: $(POWER_STAMPS)/spares_tie
+	$(call power_stage,spares_tie,,flow/spares/tie.tcl)
+
+$(POWER_STAMPS)/spares_route: $(POWER)/spares_tie.odb FORCE
+	$(call eco_stamp,$(POWER)/spares_tie.odb flow/spares/route.tcl $(POWER_SPARES_FLOW) $(FLOW_TIMING) $(SDC_FILE))
+$(POWER)/spares_route.odb: $(POWER_STAMPS)/spares_route
+	$(call power_stage,spares_route,,flow/spares/route.tcl)
+
+$(POWER_STAMPS)/spares_fill: $(POWER)/spares_route.odb FORCE
+	$(call eco_stamp,$(POWER)/spares_route.odb flow/spares/fill.tcl flow/clock_report.tcl $(POWER_SPARES_FLOW) $(FLOW_TIMING) $(SDC_FILE))
+$(POWER)/final.odb: $(POWER_STAMPS)/spares_fill
+	$(call power_stage,spares_fill,,flow/spares/fill.tcl)
+$(POWER)/final.def $(POWER)/final.v $(POWER)/final.spef: $(POWER)/final.odb
+
+# GDS merge of release 1.4
+$(POWER_STAMPS)/gds: $(POWER)/final.def FORCE
+	$(call eco_stamp,$(POWER)/final.def flow/merge_gds.py)
+$(POWER)/final.gds: $(POWER_STAMPS)/gds
+	@echo "== power gds"
+	$(GDS_RUN) -rd platform=$(PLATFORM_DIR) -rd results=$(POWER) -rd design=gec 2>&1 | tee $(POWER_LOGS)/gds.log
+
+# Picture of the routed block
+$(POWER_STAMPS)/picture: $(POWER)/final.def FORCE
+	$(call eco_stamp,$(POWER)/final.def $(POWER)/final.v flow/picture.py flow/settings.tcl)
+$(POWER)/layout.png: $(POWER_STAMPS)/picture
+	@echo "== power picture"
+	$(IMAGE_RUN) flow/picture.py $(IMAGE_INPUTS) -rd results=$(POWER) -rd output=$@ 2>&1 | tee $(POWER_LOGS)/picture.log
+doc/power_layout.png: $(POWER)/layout.png
+	cp $< $@
+power_picture: doc/power_layout.png
+
+# Five worst setup paths at SS and hold paths at FF
+$(POWER_STAMPS)/paths: $(POWER)/final.odb FORCE
+	$(call eco_stamp,$(POWER)/final.odb $(POWER)/final.spef flow/worst_paths.tcl $(POWER_FLOW) $(SDC_FILE))
+$(POWER_REPORTS)/worst_paths.rpt: $(POWER_STAMPS)/paths
+	@for corner in ss ff; do \
+	    echo "== power worst paths $$corner"; \
+	    PATH_CORNER=$$corner RESULTS_DIR=$(POWER) REPORTS_DIR=$(POWER_REPORTS) RELEASE_SETTINGS=$(POWER_SETTINGS) \
+	        $(PNR_RUN) flow/worst_paths.tcl > $(POWER_LOGS)/worst_paths_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(POWER_REPORTS)/worst_paths_ss.rpt $(POWER_REPORTS)/worst_paths_ff.rpt > $@
+power_paths: $(POWER_REPORTS)/worst_paths.rpt
+
+power_layout: $(POWER)/final.gds power_picture power_paths
+
+endif
+
+# Checks and views of release 1.4
+.PHONY: power_early power_spare_check power_checks power_scan_sim
+.PHONY: power_views power_lef_check power_views_check power_views_update
+
+ifeq ($(filter $(abspath $(RESULTS)),$(abspath $(ECO)) $(abspath $(SPARES)) $(abspath $(ECO2)) $(abspath $(POWER)) $(abspath $(POWER_LAYOUT))),)
+
+# Constraints and taps of the placed design, ahead of routing
+power_early: $(POWER_LAYOUT)/placed.def
+	signoff run signoff/gec_power.toml -D build=$(BUILD) --early $< $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+
+# Spare cells by the rules of 1.2: none used, every cell within reach
+power_spare_check:
+	$(MAKE) --no-print-directory spare_check SPARE_CHECK_DB=$(POWER)/final.odb SPARE_CHECK_RELEASE=1.2 \
+	    SPARE_CHECK_REPORTS=$(POWER_REPORTS) SPARE_CHECK_LOGS=$(POWER_LOGS)
+
+# Short checks of the netlist and database of release 1.4, against its RTL
+# The floorplan check reads the slice sites and the utilization floor of 1.4.
+POWER_CHECK_TARGETS := check_database supply_check scan_sim reset_sim equiv power_spare_check
+power_checks: $(POWER)/final.odb $(POWER)/final.v $(POWER)/final.def $(POWER_LAYOUT)/synth_stages $(POWER_LAYOUT)/reports/scan_chains.rpt
+	RELEASE_SETTINGS=$(POWER_SETTINGS) $(MAKE) --no-print-directory checks CHECK_TARGETS="$(POWER_CHECK_TARGETS)" \
+	    NETLIST=$(POWER)/final.v DATABASE=$(POWER)/final.odb LAYOUT_DEF=$(POWER)/final.def RESULTS_DIR=$(POWER_LAYOUT) \
+	    CHAIN_REPORT=$(POWER_LAYOUT)/reports/scan_chains.rpt CHECKS=$(POWER)/checks \
+	    CHECK_RTL="$(POWER_RTL)" STAGES=$(POWER_LAYOUT)/synth_stages
+
+# The scan check of release 1.4 alone, with no prerequisites, so that a test
+# fault can run it on a damaged build without the stages being made again
+POWER_SCAN_NETLIST ?= $(POWER)/final.v
+power_scan_sim:
+	$(MAKE) --no-print-directory scan_sim SCAN_SIM_INPUTS=$(POWER)/checks/models/cells.v NETLIST=$(POWER_SCAN_NETLIST) \
+	    CHAIN_REPORT=$(POWER_LAYOUT)/reports/scan_chains.rpt CHECKS=$(POWER)/checks
+
+# Hand-off views of release 1.4, and an abstract that must equal 1.0's
+power_views: $(POWER)/final.odb $(POWER)/final.v $(POWER)/final.gds $(POWER)/final.spef $(POWER)/final.def
+	RELEASE_SETTINGS=$(POWER_SETTINGS) $(MAKE) --no-print-directory views RESULTS=$(POWER) VIEW_INPUTS=
+
+power_lef_check:
+	@cmp -s views/gec.lef $(POWER)/views/gec.lef || \
+	    { echo "power_lef_check: FAIL the abstract of release 1.4 differs from views/gec.lef"; exit 1; }
+	@echo "power_lef_check: the abstract of release 1.4 equals that of release 1.0, passed"
+
+power_views_check:
+	$(MAKE) --no-print-directory views_check RESULTS=$(POWER)
+	$(MAKE) --no-print-directory power_lef_check
+
+power_views_update:
+	@mkdir -p views/1.4
+	cp $(addprefix $(POWER)/views/,$(COMMITTED_VIEWS)) views/1.4/
+
+endif
+
+# Power breakdown
+# The load share of each register bank comes from a probe bound into the RTL
+# and run with the workload; the power by unit, kind and clock branch comes
+# from the sign-off power runs. The defaults give release 1.3; set the
+# BREAKDOWN_ variables for another release.
+BREAKDOWN_RELEASE ?= 1.3
+BREAKDOWN_WORK ?= $(BUILD)/power_breakdown/$(BREAKDOWN_RELEASE)
+BREAKDOWN_DESIGN ?= $(ECO2)/design.json
+BREAKDOWN_RTL ?= $(ECO2_RTL)
+BREAKDOWN_TB ?= $(ECO2)/tb
+BREAKDOWN_NETLIST ?= $(ECO2)/final.v
+BREAKDOWN_CODING ?= $(BUILD)/signoff/eco2_coding
+BREAKDOWN_WHOLE ?= $(BUILD)/signoff/gec_eco2
+BREAKDOWN_DOC ?= doc/power_breakdown.rst
+BREAKDOWN_PROBE_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000
+.PHONY: power_breakdown
+power_breakdown: $(BREAKDOWN_DESIGN) $(SIM_MODELS)/cells.v
+	@mkdir -p $(BREAKDOWN_WORK)/obj
+	@echo "== power_breakdown: load-share probe on the release $(BREAKDOWN_RELEASE) RTL"
+	$(SIM_VERILATE) $(BREAKDOWN_PROBE_FLAGS) --Mdir $(BREAKDOWN_WORK)/obj --cc --main --exe --prefix Vbench \
+	    --top-module gec_tb -o bench -I$(BREAKDOWN_TB) $(SIM_SRAMS) tb/models/ICGx1_ASAP7_75t_L.v $(BREAKDOWN_RTL) \
+	    $(BREAKDOWN_TB)/gec_tb_checks.sv $(BREAKDOWN_TB)/gec_tb.sv tests/power/gec_load_share.sv > $(BREAKDOWN_WORK)/build.log 2>&1
+	$(MAKE) -s -C $(BREAKDOWN_WORK)/obj -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O1 >> $(BREAKDOWN_WORK)/build.log 2>&1
+	@echo "== power_breakdown: workload"
+	$(BREAKDOWN_WORK)/obj/bench +verilator+seed+1 +test=workload +period_ns=0.727 \
+	    +load_share=$(abspath $(BREAKDOWN_WORK))/load_share.tsv 2>&1 | tee $(BREAKDOWN_WORK)/workload.log
+	@grep -q '^BENCH PASS' $(BREAKDOWN_WORK)/workload.log
+	@grep -q '^load share: wrote' $(BREAKDOWN_WORK)/workload.log
+	python3 scripts/power_breakdown.py --netlist $(BREAKDOWN_NETLIST) --design $(BREAKDOWN_DESIGN) \
+	    --limits signoff/gec.limits.toml --coding $(BREAKDOWN_CODING) $(if $(BREAKDOWN_WHOLE),--whole $(BREAKDOWN_WHOLE)) \
+	    --load-share $(BREAKDOWN_WORK)/load_share.tsv --release $(BREAKDOWN_RELEASE) --output $(BREAKDOWN_DOC)
+
+# Standard-cell power of release 1.3 over the coding window, the reference of
+# the power goal of release 1.4
+.PHONY: power_reference
+power_reference: eco2_layout
+	signoff run signoff/gec_eco2_coding.toml -D build=$(BUILD) --only power --out $(BUILD)/signoff/eco2_coding
+
+
+# Release 1.4 against release 1.3 at the ports, cycle by cycle, from random
+# stimulus. The 1.3 side is a copy with every module renamed ref_*.
+LOCKSTEP := $(BUILD)/power_lockstep
+LOCKSTEP_OLD_RTL ?= $(ECO2)/rtl
+LOCKSTEP_NEW_RTL ?= $(POWER)/rtl
+LOCKSTEP_SEEDS ?= 1 2 3 4
+LOCKSTEP_EPISODES ?= 8
+LOCKSTEP_SOURCES := $(if $(filter $(ECO2)/rtl,$(LOCKSTEP_OLD_RTL)),$(ECO2)/design.json) \
+    $(if $(filter $(POWER)/rtl,$(LOCKSTEP_NEW_RTL)),$(POWER)/design.json)
+
+# Run the seeds against one 1.4 folder: $(call lockstep_run,FOLDER,SEEDS,FAILURES EXPECTED)
+define lockstep_run
+	@mkdir -p $(LOCKSTEP)
+	python3 scripts/lockstep_copy.py $(LOCKSTEP_OLD_RTL) $(LOCKSTEP)/old_rtl ref_
+	@test -f $(1)/gec.v || { echo "$@: FAIL, no gec.v in $(1)"; exit 1; }
+	@printf '%s\n' $(SIM_SRAMS) tb/models/ICGx1_ASAP7_75t_L.v $(LOCKSTEP)/old_rtl/*.v $(1)/*.v \
+	    tests/gec_lockstep_tb.sv > $(LOCKSTEP)/$@.f
+	@passed=0; failed=0; \
+	for seed in $(2); do \
+	    echo "== $@ seed $$seed"; \
+	    status=0; \
+	    $(call sim_rtl,gec_lockstep_tb,$(LOCKSTEP)/$@.f,+seed=$$seed +episodes=$(LOCKSTEP_EPISODES)) 2>&1 \
+	        | tee $(LOCKSTEP)/$@_$$seed.log || status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^lockstep: PASS' $(LOCKSTEP)/$@_$$seed.log; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "$@: seed $$seed failed (exit $$status, see $(LOCKSTEP)/$@_$$seed.log)"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	test $$failed -eq $(3)
+endef
+
+.PHONY: power_lockstep power_lockstep_fault
+power_lockstep: $(SIM_MODELS)/cells.v $(LOCKSTEP_SOURCES)
+	@echo "== power_lockstep $(LOCKSTEP_OLD_RTL) against $(LOCKSTEP_NEW_RTL)"
+	$(call lockstep_run,$(LOCKSTEP_NEW_RTL),$(LOCKSTEP_SEEDS),0)
+
+# The same check on a 1.4 side whose weight SRAMs write byte 0 of row 3 as
+# zero, where it must fail
+power_lockstep_fault: $(SIM_MODELS)/cells.v $(LOCKSTEP_SOURCES)
+	@echo "== power_lockstep_fault, a weight byte dropped in a copy of $(LOCKSTEP_NEW_RTL)"
+	rm -rf $(LOCKSTEP)/fault_rtl
+	mkdir -p $(LOCKSTEP)/fault_rtl
+	cp $(LOCKSTEP_NEW_RTL)/*.v $(LOCKSTEP)/fault_rtl/
+	sed -i "s/^\( *\.wd_in *\)(wdata),$$/\1(addr == 8'd3 ? {wdata[127:8], 8'h00} : wdata),/" $(LOCKSTEP)/fault_rtl/gec_sram_256x128.v
+	@grep -q "addr == 8'd3" $(LOCKSTEP)/fault_rtl/gec_sram_256x128.v || \
+	    { echo "$@: FAIL, the fault did not go into the weight SRAM wrapper"; exit 1; }
+	$(call lockstep_run,$(LOCKSTEP)/fault_rtl,1,1)
+	@echo "$@: the check failed on the fault, as it must"

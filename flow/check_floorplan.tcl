@@ -56,7 +56,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / $core_area}]
 
 # Hold a routed database to the target, and a placed one below its top,
-# since the clock tree and hold repair only add cells
+# since the clock tree and hold repair only add cells. A release that takes
+# cells out of the fixed outline sets a floor of its own under the target.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -66,7 +67,10 @@ foreach net [$block getNets] {
 }
 set target [expr {100 * $target_utilization}]
 set tolerance [expr {100 * $utilization_tolerance}]
-if {$routed} {
+if {$routed && [info exists utilization_floor]} {
+    check utilization [expr {$utilization >= 100 * $utilization_floor && $utilization <= $target + $tolerance}] \
+        [format "%.2f%% routed, from %.1f%% to %.1f%%" $utilization [expr {100 * $utilization_floor}] [expr {$target + $tolerance}]]
+} elseif {$routed} {
     check utilization [expr {abs($utilization - $target) <= $tolerance}] \
         [format "%.2f%% routed, against %.1f%% +- %.1f" $utilization $target $tolerance]
 } else {

@@ -26,6 +26,8 @@ proc compare {what value reference tolerance {rule equal}} {
         fail "$line, beyond $tolerance ps"
     } elseif {$rule eq "not_higher" && $difference > $tolerance} {
         fail "$line, more than $tolerance ps higher"
+    } elseif {$rule eq "not_lower" && $difference < -$tolerance} {
+        fail "$line, more than $tolerance ps lower"
     } else {
         puts "check_sdc: $line"
     }
@@ -61,16 +63,38 @@ read_sdc $sdc
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 
+# Take functional setup over the paths inside the block
+# The written port delays give no reconvergence credit, so a port path can
+# be the worst under these constraints alone. Such paths are listed by port
+# group below.
+if {$mode eq "func"} {
+    set internal ""
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+        if {![get_property [get_property $path startpoint] is_port] && ![get_property [get_property $path endpoint] is_port]} {
+            set internal [get_property $path slack]
+            break
+        }
+    }
+    if {$internal eq ""} {
+        fail "no path inside the block among the 200 worst endpoints"
+    } else {
+        set setup $internal
+    }
+}
+
 # Compare with the project constraints in the same timer
 # Both sessions read the same netlist and parasitics, so the slack must
-# agree within 1 ps. In scan shift the timer passes no clock through a
-# clock gate whose test enable is held at 1, and the mean arrival that the
-# project constraints find there is not the block's, so shift has no such
-# reference.
+# agree within 1 ps. Setup may come out lower, never higher: the written
+# port delays drop the reconvergence credit between the launching and the
+# reference register, and where the reference sits behind a clock gate that
+# loss can make an output port the worst path. In scan shift the timer
+# passes no clock through a clock gate whose test enable is held at 1, and
+# the mean arrival that the project constraints find there is not the
+# block's, so shift has no such reference.
 if {$mode eq "func"} {
     lassign [read_worst $::env(CHECK_DIR)/reference_${mode}_$corner.rpt] setup_reference hold_reference
     if {$corner eq "ss"} {
-        compare "worst setup against the project constraints" $setup $setup_reference 1.0
+        compare "worst setup against the project constraints" $setup $setup_reference 1.0 not_higher
     }
     compare "worst hold against the project constraints" $hold $hold_reference 1.0
 }
@@ -80,7 +104,9 @@ if {$mode eq "func"} {
 # wire, so this comparison takes 5 ps. Setup is a target at the slow corner
 # only, and in scan shift its worst path ends at a port, where the written
 # constraints give no credit for clock reconvergence and may only come out
-# lower.
+# lower. Hold in scan shift may only come out higher, because this timer
+# leaves the registers behind the clock gates untimed there, and the flow's
+# worst hold path can end behind a gate.
 set reference {}
 set file [open $reports/views_${mode}_$corner.rpt]
 while {[gets $file line] >= 0} {
@@ -93,7 +119,7 @@ lassign [read_worst $reports/views_${mode}_$corner.rpt] setup_reference hold_ref
 if {$corner eq "ss"} {
     compare "worst setup against the flow's timer" $setup $setup_reference 5.0 [dict get {func equal shift not_higher} $mode]
 }
-compare "worst hold against the flow's timer" $hold $hold_reference 5.0
+compare "worst hold against the flow's timer" $hold $hold_reference 5.0 [dict get {func equal shift not_lower} $mode]
 
 # Compare with the flow's own report of the routed block
 if {$mode eq "func"} {

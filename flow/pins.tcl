@@ -32,8 +32,49 @@ set north_low [ord::dbu_to_microns [[$parent getBBox] xMin]]
 set north_high [ord::dbu_to_microns [$bias_box xMin]]
 set_io_pin_constraint -pin_names {s_axil_* clk axil_clk rst_n scan_en scan_in* scan_out*} -region top:$north_low-$north_high
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0 \
-    -exclude right:$bias_low-$bias_high
+# Place the pins, or keep each signal pin where an abstract that the
+# settings name has it, so that a new netlist gives the same abstract
+if {[info exists pin_abstract]} {
+    set tech [ord::get_db_tech]
+    set units [$tech getDbUnitsPerMicron]
+    set file [open $pin_abstract]
+    set pin ""
+    set use ""
+    set kept 0
+    while {[gets $file line] >= 0} {
+        regexp {^\s*PIN\s+(\S+)} $line -> pin
+        regexp {^\s*USE\s+(\w+)} $line -> use
+        regexp {^\s*LAYER\s+(\S+)} $line -> layer
+        if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+            set pin ""
+        }
+        if {$pin eq "" || $use ne "SIGNAL" || ![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x_low y_low x_high y_high]} {
+            continue
+        }
+        set bterm [$block findBTerm $pin]
+        if {$bterm eq "NULL"} {
+            error "pin $pin of $pin_abstract is not a port of the netlist"
+        }
+        if {[llength [$bterm getBPins]]} {
+            error "pin $pin of $pin_abstract has more than one shape"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x_low * $units)}] [expr {round($y_low * $units)}] \
+            [expr {round($x_high * $units)}] [expr {round($y_high * $units)}]
+        $bpin setPlacementStatus PLACED
+        incr kept
+    }
+    close $file
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "port [plain_name [$bterm getName]] has no pin in $pin_abstract"
+        }
+    }
+    puts "pins: $kept pins kept from $pin_abstract"
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0 \
+        -exclude right:$bias_low-$bias_high
+}
 
 # Report each port's edge
 set summary [open $reports/pins.rpt w]

@@ -138,3 +138,8 @@ foreach vt {L R SL} {
 
 # Pictures of the routed block, in pixels across
 set picture_width 820
+
+# Settings of a later release, which override those above
+if {[info exists ::env(RELEASE_SETTINGS)]} {
+    source $::env(RELEASE_SETTINGS)
+}
