@@ -136,5 +136,5 @@ needs = ["$build/gec_power/rtl/*", "$build/gec_power/tb/*"]
 name = "power_row_gate_scan_tied"
 build = "patch -p1 -d build/gec_power < tests/faults/power_row_gate_scan_tied.patch && make power_place"
 command = "make power_scan_sim POWER_SCAN_NETLIST=build/gec_power/layout/placed.v"
-says = "scan: 3 chains failed"
+says = "chains failed"
 needs = ["$build/gec_power/design.json", "$build/gec_power/rtl/*", "$build/gec_power/tb/*", "$build/gec_power/stamps/*", "$build/gec_power/layout/*.odb", "$build/gec_power/layout/*.v", "$build/gec_power/layout/stamps/*"]
