@@ -402,3 +402,36 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 60,553
      - 9,806 cells
+   * - 037
+     - working tree of 085f56d (layout of 1.3, final DEF ``bd76ff19...``)
+     - power check of release 1.3 over the coding window
+       (``signoff/gec_eco2_coding.toml``, ``037-power-reference.rst``)
+     - +23.7 (1.3)
+     - 0
+     - 30.8 / 12.0
+     - 0
+     - 0 router
+     - 60,553
+     - 9,806 cells, 66.20%
+   * - 038
+     - RTL of 1.4 (``eco/gec_power_rtl.patch`` of faebae6)
+     - bench, coverage and mutants of 1.4 before layout
+       (``037-power-reference.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 039
+     - working tree of 9306231
+     - release 1.4: layout to GDS and views, layout and timing checks of
+       the sign-off command, short checks, faults (``037-power-reference.rst``)
+     - +24.0 (1.4)
+     - 0
+     - 32.9 / 13.4 (flow)
+     - 0
+     - 0 router
+     - 61,761 before spares
+     - 66.16%
