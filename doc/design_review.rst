@@ -5,7 +5,8 @@ gec design review
 The plan was reviewed twice before design work, each time by reading it
 against the statement of work and working concrete cases through it. Nothing
 was run in either review. Rows 1 to 10 come from the first review and rows 11
-to 16 from the second. Every fault below is settled in the plan, and
+to 16 from the second. Rows 18 to 22 come from a review of the plan of
+release 1.4 (*gec specification*, Power recovery of release 1.4). Every fault below is settled in the plan, and
 *gec specification*, *gec interface* and *gec integration notes* describe the
 fixed design. Every bench run named below passes in the sign-off bench check
 recorded in ``runs/``, and the other checks are named with the run that made
@@ -183,3 +184,49 @@ them.
        within 0.5 points and the die to 1.5:1 within 0.5%.
      - the closing sign-off run, with the die area goal, and the layout check
        on the routed database (seen to fail on run 007's outline)
+   * - 18
+     - A gate between a weight SRAM's read data and the lane's weight register
+       breaks the slice placement's trace, and a gate after the register
+       lands on the multiply path, within 27 ps of the block's worst. The
+       lane registers already sit behind the group gates.
+     - serious
+     - Data gating only outside the lanes; the weight registers stay fed
+       straight from the SRAM read data.
+     - the slice check of the 1.4 database (``make power_checks``, run 039)
+       and the worst paths of 1.4
+   * - 19
+     - The workload loads its tables for 40,000 of its 168,683 cycles with
+       the lanes and coder stopped. A gate that saves power only while the
+       encoder is disabled would count for a quarter of a whole-run target
+       and save nothing while coding.
+     - serious
+     - Power is judged over the coding window, from the first node beat, for
+       1.3 and 1.4 alike, with the whole-run figure beside it.
+     - run 037 (1.3 over the window); 1.4 over the same window is still to
+       be run whole
+   * - 20
+     - ENABLE clears on either reset. Behind a gate that opens only in its
+       own domain's reset, a core reset alone leaves ENABLE at 1 and the
+       core restarts by itself, and the gate latch lengthens the AXI reset
+       chain beyond its published minimum.
+     - serious
+     - No gate on a register that holds configuration or reset state; every
+       new gate is open while the core is in reset.
+     - the locked bench's reset tests on the 1.4 RTL (run 038); on the
+       netlist in the whole sign-off run, still to come
+   * - 21
+     - Each SRAM model charges a fixed energy per clock edge, so gating six
+       SRAM clocks would show about 22 mW saved that no model can measure,
+       stop the clock-tree stage, and break the SRAM clock-lateness bound.
+     - serious
+     - No SRAM clock gating in 1.4.
+     - the RTL of 1.4 (run 038): no new gate drives an SRAM clock, and the
+       bias SRAM stays behind the coder's gate of 1.0
+   * - 22
+     - A gate held open restores the old clocking, so no port shows it, and
+       at a release only the locked main bench counts. In 1.0, two of 50
+       mutants were caught only by the gate bench.
+     - serious
+     - The mutant check runs on the 1.4 RTL before layout, and its release
+       figures are read then.
+     - run 038: 29 of 30 and 19 of 20 by the main bench alone

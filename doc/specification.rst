@@ -1101,6 +1101,108 @@ fix of this kind needs the AND2 most, one per gated register, so a cluster's
 single AND2 decides how far the gates reach: the seven count gates come from
 seven clusters, up to 66 um from their registers.
 
+Power recovery of release 1.4
+=============================
+
+Release 1.4 lays the function of release 1.3 out again in the same outline,
+with the same pins and abstract, at the same clock, with less standard-cell
+power. Its RTL is that of 1.3 with one patch (``eco/gec_power_rtl.patch``),
+and its bench is the bench of 1.3. The figures below come from the power
+breakdown of 1.3 (*gec power breakdown of release 1.3*), which divides the
+sign-off power check's instances by unit, kind and clock branch and sets each
+register bank beside the share of coding cycles on which it loads.
+
+Where the power goes
+--------------------
+
+The coding window runs from the workload's first node beat (29,117 ns,
+cycle 40,051) to the end of the run. Over it, release 1.3 takes 44.69 mW in
+its standard cells: 25.29 mW in flops, 9.04 mW in the clock tree and
+10.37 mW in other cells. Over the whole run, which includes the table
+loading, the figure is 37.44 mW. The lanes take 14.14 mW of the flop power
+and 9.33 mW of the other cells, and already sit behind their group and chain
+gates, which are open on 91% of coding cycles.
+
+About 5,600 flops run on the free clk. The context unit holds 3,389 of them
+(5.40 mW), the hidden layer 551 (0.89 mW), the array's context register 256
+(0.39 mW), and the node queue, node input and output staging about 630
+(1.00 mW). Nearly all of these load on fewer than 5% of coding cycles, since
+the context unit and the queues handle one node per 160-cycle symbol. The
+122 leaf buffers that clock them take another 3.32 mW.
+
+Measures
+--------
+
+The goal is 15% off the coding-window figure of 1.3, so at most 37.98 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Measure
+     - What changes
+     - Expected saving
+     - Timing cost
+     - Test
+   * - Clock gates on the context unit
+     - 12 gates on 3,325 flops: the four row registers, the element adders,
+       the requantizers, the index and symbol registers, and each word of
+       the context FIFO, each enabled by the pipeline stage that loads it
+     - 5.2 mW of flops, and most of the leaf buffers behind them
+     - one gate level on the clock, enables one to three gates from
+       registers
+     - main bench, lockstep check, gate faults
+   * - Clock gates on the hidden layer and the array's context register
+     - 9 gates on 544 flops of the hidden layer, one gate on 256 context
+       flops
+     - 1.2 mW
+     - the context gate's enable comes from the scheduler's slot logic
+     - as above
+   * - Clock gates on the node queue, node input and output staging
+     - 10 gates on 407 flops, not on the port registers
+     - 0.5 mW
+     - the beat buffer's enable is about six levels deep
+     - as above
+   * - Data gating in the probability unit
+     - the logit input stage loads only on valid logits, so hidden sums
+       draining past it no longer toggle the delay line, adders,
+       requantizers and frequency tables
+     - 0.2 mW of other cells
+     - one mux ahead of the input registers
+     - main bench, lockstep check
+   * - Clock tree
+     - leaf buffers sized to their load from BUFx4f up, since a gated bank
+       of a few dozen flops needs no BUFx12f
+     - part of the 3.32 mW of clk leaves
+     - checked by the tree's skew and the port budgets
+     - sign-off clocks and slack
+   * - Vt and size recovery after routing
+     - cells on paths with slack above the margin move to a slower flavour
+     - up to half of the 1.49 mW of leakage
+     - none below the margins of +20 ps setup and +10 ps hold
+     - sign-off slack, equivalence
+
+What stays as it is
+-------------------
+
+- Nothing inside the lanes changes. Each lane's weight register is still fed
+  straight from its SRAM's read data, which the slice placement traces.
+- No register that holds configuration or reset state is gated: CTRL, the
+  counters, the AXI4-Lite register file, the reset pipelines and the valid
+  bits that a reset clears. Every new gate is open while the core is in
+  reset, as the gates of 1.0 are, so every reset reaches its registers at the
+  same edge and the reset minimums stay as published.
+- No SRAM clock is gated. The SRAM models charge a fixed energy on every
+  clock edge, so a saving there could not be measured honestly, and a gate
+  would break the SRAM clock-lateness bound.
+- Every output port carries the same value as in 1.3 in every cycle, valid
+  or not.
+
+In all, 32 new gates serve 4,533 flops. Each is an ICG cell behind the clock-gate wrapper, with its test
+enable on ``scan_en``, so the flops behind it shift in every chain. The
+lockstep check (``make power_lockstep``) runs 1.3 and 1.4 side by side from
+random stimulus and compares every output in every cycle.
+
 Budgets
 =======
 
