@@ -1,5 +1,5 @@
 =====================================================
-Runs 037 to 039: the power work of release 1.4 begins
+Runs 037 to 040: the power work of release 1.4 begins
 =====================================================
 
 Release 1.4 recovers standard-cell power in a new layout of the function of
@@ -125,6 +125,56 @@ points, scan shift through 16 chains, reset from X, equivalence with the
 RTL, spare reach) and the view checks with the LEF compare
 (``make power_views_check``) passed. The 1.0 to 1.3 layouts rebuilt after
 the shared scripts changed give the final DEFs of run 035.
+
+Run 040: release 1.4 over the coding window
+===========================================
+
+``signoff run signoff/gec_power.toml --only power`` on the layout of run 039
+(the same window, from 29,117 ns)::
+
+    PASS  power        4 of 4 items passed
+            note: activity is counted from 29117 to 122644 ns of the run's 122644
+    figures: power_mw=118.93
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure over the coding window (mW)
+     - 1.3 (run 037)
+     - 1.4 (run 040)
+     - Change
+   * - standard cells (power less SRAMs)
+     - 44.69
+     - 33.71
+     - -24.6%
+   * - sequential
+     - 25.29
+     - 17.82
+     - -29.5%
+   * - clock
+     - 9.04
+     - 5.75
+     - -36.4%
+   * - combinational
+     - 10.37
+     - 10.14
+     - -2.2%
+   * - leakage (SRAMs included)
+     - 1.486
+     - 1.458
+     - -1.9%
+   * - SRAMs
+     - 85.22
+     - 85.22
+     - 
+   * - power
+     - 129.91
+     - 118.93
+     - -8.5%
+
+The goal of at most 37.98 mW is met with 4.3 mW to spare. ``workload_ns``
+is 93,527 ns in both, over the same window. The whole-run figure of 1.4 and
+the breakdown of 1.4 by unit have not been made yet.
 
 What failed on the way
 ======================

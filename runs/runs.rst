@@ -435,3 +435,14 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 61,761 before spares
      - 66.16%
+   * - 040
+     - working tree of ebb3685 (layout of run 039)
+     - power check of release 1.4 over the coding window: 33.71 mW of
+       standard-cell power, 24.6% below 1.3 (``037-power-reference.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
