@@ -17,6 +17,28 @@ spare cells to the layout of 1.1, and release 1.3 rewires some of them in
 metal only. The sections Release 1.3, Release 1.2 and Release 1.1 below give
 what each changes for you.
 
+Release 1.4, not yet released
+=============================
+
+Release 1.4 is a new layout of the function of release 1.3 with less
+standard-cell power. It is built and checked (runs 037 to 040) but not signed
+off, so use release 1.3 until it is. What it keeps and changes for you:
+
+* The pins, the outline and the abstract: the LEF of 1.4 is byte for byte
+  ``views/gec.lef``. The register map, the reset minimums and the throughput
+  (160 cycles a symbol) are those of 1.3, and every output port carries the
+  values of 1.3 in every cycle.
+* The power for your budget: over the coding phase of the workload, the
+  standard cells take 33.71 mW against 44.69 mW in 1.3 (the SRAMs' 85.22 mW,
+  an estimate, is unchanged), so the block takes 118.93 mW against 129.91.
+* The Liberty models, in ``views/1.4``, from a new layout: their arcs and
+  values differ from 1.3's by up to a few picoseconds.
+* The spare cells: 42 clusters placed by the rules of release 1.2, every cell
+  within 30 um of a complete cluster, on a new placement.
+* Scan: 16 chains through every flop, the flops behind the 32 new clock gates
+  included: 14 of 843 flops, one of 836 and the axil_clk chain of 460, so
+  the shift length falls from 865 to 843 cycles.
+
 Release 1.3
 ===========
 
