@@ -1,5 +1,5 @@
 =====================================================
-Runs 037 to 040: the power work of release 1.4 begins
+Runs 037 to 041: the power work of release 1.4 begins
 =====================================================
 
 Release 1.4 recovers standard-cell power in a new layout of the function of
@@ -189,9 +189,27 @@ What failed on the way
   register and the reference register, which in 1.4 sits behind the coder's
   gate. The check now lets setup come out lower, never higher.
 
+Run 041: CI of release 1.4
+==========================
+
+CI on a clean clone of 9306231 (``.ci/run`` with an empty home) built 1.4
+from an empty folder and failed at the sign-off CI checks after 953 s::
+
+    FAIL  electrical   11 of 13 items passed, 199 s
+            fail slew/func/SS: 2 pins over; worst rebuffer1164/Y 0.3486 ns (at most 0.32), hold5763/Y 0.3231 ns (at most 0.32)
+    SIGNOFF FAIL gec-power (not signed off): 18 passed; failed: electrical
+
+Every other CI check passed (bench, coverage, mutants, placement, routing,
+slack, clocks, sdc and the rest), and ``make power_checks`` and ``make
+power_lockstep`` then passed on the same clone. The layout checked in run
+039 had no such pin, so the build from an empty folder differs from the
+working build; the cause has not been read yet. The miss stands in
+``signoff/pending``, with which the electrical check gives OPEN.
+
 Not run yet
 ===========
 
 The whole sign-off run of ``gec-power`` (gate simulation, power with its
 goal, drop, DRC, LVS, faults again), ``make signoff`` over all five
-releases, the release run, and a CI run alone on the machine.
+releases, the release run, a whole CI run alone on the machine, and a
+repair of the two slew pins of run 041.

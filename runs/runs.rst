@@ -446,3 +446,17 @@ marked, from the flow's extracted timing or the sign-off command.
      - 
      - 
      - 
+   * - 041
+     - clean clone of 9306231
+     - CI: failed at the sign-off checks after 953 s (electrical: 2 slew
+       pins over 320 ps at SS in the layout built from an empty folder); the
+       short checks and the lockstep check then passed on the same clone,
+       and the miss is now listed in ``signoff/pending``
+       (``037-power-reference.rst``)
+     - +24 (1.4)
+     - 0
+     - 
+     - 0
+     - 0 router
+     - 
+     - 
