@@ -460,3 +460,15 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 
      - 
+   * - 042
+     - clean clone of cfdc6e3
+     - CI alone on the machine: release 1.4 layout, early check, sign-off CI
+       checks (18 passed, electrical open under ``signoff/pending``), short
+       checks, lockstep; passed in 1,121 s
+     - +24 (1.4)
+     - 0
+     - 
+     - 0
+     - 0 router
+     - 
+     - 
