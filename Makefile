@@ -363,7 +363,7 @@ signoff: layout views eco_layout eco_views spares_layout spares_views eco2_layou
 	    signoff run signoff/$$config.toml -D build=$(BUILD) --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
 	done; \
 	for target in checks views_check eco_checks eco_views_check spares_checks spares_views_check eco2_checks eco2_views_check \
-	        power_reference power_checks power_views_check power_lockstep power_lockstep_fault; do \
+	        power_reference power_whole power_checks power_views_check power_lockstep power_lockstep_fault; do \
 	    echo "== signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -1192,6 +1192,12 @@ power_breakdown: $(BREAKDOWN_DESIGN) $(SIM_MODELS)/cells.v
 .PHONY: power_reference
 power_reference: eco2_layout
 	signoff run signoff/gec_eco2_coding.toml -D build=$(BUILD) --only power --out $(BUILD)/signoff/eco2_coding
+
+# Standard-cell power of release 1.4 over the whole workload, beside the
+# coding-window figure of its own sign-off run
+.PHONY: power_whole
+power_whole: power_layout
+	signoff run signoff/gec_power_whole.toml -D build=$(BUILD) --only power --out $(BUILD)/signoff/power_whole
 
 
 # Release 1.4 against release 1.3 at the ports, cycle by cycle, from random

@@ -53,6 +53,13 @@ progress "read $start_db"
 set setup_target 25.0
 set hold_target 12.0
 
+# Slew target (ps)
+# A slower Vt drives its net more slowly, and the limit is 320 ps at SS. On
+# the first recovered layout the flow read two swapped drivers at 339 and
+# 330 ps where sign-off read 349 and 323, so the target keeps 20 ps below.
+set slew_limit 320.0
+set slew_target 300.0
+
 # Return the worst slack of each scene as scene -> {setup hold}
 proc scene_slacks {} {
     set slacks {}
@@ -260,7 +267,8 @@ proc cells_near {pins radius} {
     return $cells
 }
 
-# Return the worst setup and hold slack (ps) around a cell
+# Return the worst setup and hold slack (ps) around a cell, and the worst
+# slew (ps) of the outputs there
 # A swap changes the cell's delay, the load on its drivers and the slew at
 # its loads, and the timer hands the worst slew at a pin on to every path
 # through that pin, not only to the path that brought it. So every cell that
@@ -269,15 +277,37 @@ proc cells_near {pins radius} {
 proc cell_slacks {name} {
     set setup 1e30
     set hold 1e30
+    set slew 0.0
     foreach pin [get_pins -of_objects [cells_near [get_pins -of_objects [get_cells $name]] 1]] {
-        if {[get_property $pin direction] eq "internal"} {
+        set direction [get_property $pin direction]
+        if {$direction eq "internal"} {
             continue
         }
         set setup [expr {min($setup, [get_property $pin slack_max])}]
         set hold [expr {min($hold, [get_property $pin slack_min])}]
+        if {$direction eq "output"} {
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
     }
-    return [list $setup $hold]
+    return [list $setup $hold $slew]
 }
+
+# Return the count of pins over the slew limit in any scene
+proc slew_violations {} {
+    global reports
+    set path $reports/recover_slew.rpt
+    file delete $path
+    report_check_types -max_slew -violators > $path
+    if {![file exists $path]} {
+        error "recover: the slew report $path was not written"
+    }
+    set file [open $path]
+    set count [regexp -all {\(VIOLATED\)} [read $file]]
+    close $file
+    return $count
+}
+set before_slew_violations [slew_violations]
+progress "$before_slew_violations pins over the slew limit before"
 
 # Swap each cell to the slower Vt where its paths keep the targets
 # SLVT cells go first, as each saves about ten times what an LVT cell saves,
@@ -310,7 +340,7 @@ foreach {from to} {SL L L R} {
         # Leave out the cells that lack the slack at the start of the pass,
         # as slack only falls during it
         set name [plain_name [$inst getName]]
-        lassign [cell_slacks $name] setup hold
+        lassign [cell_slacks $name] setup hold slew
         if {$setup < $setup_target} {
             dict incr counts kept_setup
             continue
@@ -319,14 +349,14 @@ foreach {from to} {SL L L R} {
         if {[dict exists $leakage [$master getName]] && [dict exists $leakage $other]} {
             set saving [expr {[dict get $leakage [$master getName]] - [dict get $leakage $other]}]
         }
-        lappend order [list $name [$master getName] $other $saving $hold]
+        lappend order [list $name [$master getName] $other $saving $hold $slew]
     }
     progress "trying [llength $order] cells from $from to $to"
     set done 0
     foreach entry [lsort -real -decreasing -index 3 $order] {
-        lassign $entry name old other saving hold
+        lassign $entry name old other saving hold slew
         replace_cell $name $other
-        lassign [cell_slacks $name] new_setup new_hold
+        lassign [cell_slacks $name] new_setup new_hold new_slew
         if {$new_setup < $setup_target} {
             replace_cell $name $old
             dict incr counts kept_setup
@@ -335,6 +365,11 @@ foreach {from to} {SL L L R} {
         if {$new_hold < min($hold_target, $hold)} {
             replace_cell $name $old
             dict incr counts kept_hold
+            continue
+        }
+        if {$new_slew > max($slew_target, $slew)} {
+            replace_cell $name $old
+            dict incr counts kept_slew
             continue
         }
         if {![dict exists $swapped $name]} {
@@ -425,6 +460,10 @@ dict for {scene slacks} $before_slacks {
         lappend failures [format "%s hold %.2f ps, below %.2f" $scene $new_hold [expr {min($hold_target, $hold)}]]
     }
 }
+set after_slew_violations [slew_violations]
+if {$after_slew_violations > $before_slew_violations} {
+    lappend failures "$after_slew_violations pins over the slew limit, $before_slew_violations at the start"
+}
 set moved 0
 dict for {name place} [placement] {
     if {![dict exists $before_places $name] || [dict get $before_places $name] ne $place} {
@@ -476,7 +515,8 @@ if {[llength $failures] == 0} {
 set file [open $reports/recover.rpt w]
 puts $file "Power recovery of $start_db"
 puts $file ""
-puts $file [format "Targets: setup %.1f ps at every scene, hold %.1f ps" $setup_target $hold_target]
+puts $file [format "Targets: setup %.1f ps at every scene, hold %.1f ps, slew %.0f ps (limit %.0f)" $setup_target $hold_target $slew_target $slew_limit]
+puts $file [format "Pins over the slew limit: %d before, %d after" $before_slew_violations $after_slew_violations]
 puts $file ""
 puts $file [format "%-28s %10s %10s %12s" "Worst slack (ps)" before after extracted]
 foreach {mode prefix} {func "" shift shift_} {
@@ -514,7 +554,7 @@ puts $file "Swaps"
 foreach {label key} {"SLVT to LVT" SL_L "SLVT to RVT" SL_R "LVT to RVT" L_R} {
     puts $file [format "  %-26s %10d" $label [dict get $kinds $key]]
 }
-foreach {label key} {"kept for setup" kept_setup "kept for hold" kept_hold "no slower twin" no_twin} {
+foreach {label key} {"kept for setup" kept_setup "kept for hold" kept_hold "kept for slew" kept_slew "no slower twin" no_twin} {
     set count 0
     if {[dict exists $counts $key]} {
         set count [dict get $counts $key]
