@@ -1155,10 +1155,14 @@ power_views_update:
 endif
 
 # Power breakdown
-# The load share of each register bank comes from a probe bound into the RTL
-# and run with the workload; the power by unit, kind and clock branch comes
-# from the sign-off power runs. The defaults give release 1.3; set the
-# BREAKDOWN_ variables for another release.
+# The load share of each register bank and the share of cycles on which each
+# clock gate passes an edge come from a probe bound into the RTL and run with
+# the workload. The power by unit, kind and clock branch comes from the
+# sign-off power runs. The defaults give release 1.3. For another release, set
+# the BREAKDOWN_ variables, of which BREAKDOWN_RELEASE also selects the
+# register names of that release in the probe and the script. Each run leaves
+# its figures by kind and unit in summary.json, and BREAKDOWN_BEFORE names the
+# summary of an earlier release to compare with.
 BREAKDOWN_RELEASE ?= 1.3
 BREAKDOWN_WORK ?= $(BUILD)/power_breakdown/$(BREAKDOWN_RELEASE)
 BREAKDOWN_DESIGN ?= $(ECO2)/design.json
@@ -1168,24 +1172,40 @@ BREAKDOWN_NETLIST ?= $(ECO2)/final.v
 BREAKDOWN_CODING ?= $(BUILD)/signoff/eco2_coding
 BREAKDOWN_WHOLE ?= $(BUILD)/signoff/gec_eco2
 BREAKDOWN_DOC ?= doc/power_breakdown.rst
+BREAKDOWN_BEFORE ?=
 BREAKDOWN_PROBE_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000
+    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+    -DGEC_RELEASE_$(subst .,_,$(BREAKDOWN_RELEASE))
 .PHONY: power_breakdown
 power_breakdown: $(BREAKDOWN_DESIGN) $(SIM_MODELS)/cells.v
 	@mkdir -p $(BREAKDOWN_WORK)/obj
 	@echo "== power_breakdown: load-share probe on the release $(BREAKDOWN_RELEASE) RTL"
 	$(SIM_VERILATE) $(BREAKDOWN_PROBE_FLAGS) --Mdir $(BREAKDOWN_WORK)/obj --cc --main --exe --prefix Vbench \
-	    --top-module gec_tb -o bench -I$(BREAKDOWN_TB) $(SIM_SRAMS) tb/models/ICGx1_ASAP7_75t_L.v $(BREAKDOWN_RTL) \
+	    --top-module gec_tb -o bench -I$(BREAKDOWN_TB) $(SIM_SRAMS) tb/models/ICGx1_ASAP7_75t_L.v $(strip $(BREAKDOWN_RTL)) \
 	    $(BREAKDOWN_TB)/gec_tb_checks.sv $(BREAKDOWN_TB)/gec_tb.sv tests/power/gec_load_share.sv > $(BREAKDOWN_WORK)/build.log 2>&1
 	$(MAKE) -s -C $(BREAKDOWN_WORK)/obj -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O1 >> $(BREAKDOWN_WORK)/build.log 2>&1
 	@echo "== power_breakdown: workload"
 	$(BREAKDOWN_WORK)/obj/bench +verilator+seed+1 +test=workload +period_ns=0.727 \
-	    +load_share=$(abspath $(BREAKDOWN_WORK))/load_share.tsv 2>&1 | tee $(BREAKDOWN_WORK)/workload.log
+	    +load_share=$(abspath $(BREAKDOWN_WORK))/load_share.tsv +gate_share=$(abspath $(BREAKDOWN_WORK))/gate_share.tsv \
+	    2>&1 | tee $(BREAKDOWN_WORK)/workload.log
 	@grep -q '^BENCH PASS' $(BREAKDOWN_WORK)/workload.log
 	@grep -q '^load share: wrote' $(BREAKDOWN_WORK)/workload.log
+	@grep -q '^gate share: wrote' $(BREAKDOWN_WORK)/workload.log
 	python3 scripts/power_breakdown.py --netlist $(BREAKDOWN_NETLIST) --design $(BREAKDOWN_DESIGN) \
 	    --limits signoff/gec.limits.toml --coding $(BREAKDOWN_CODING) $(if $(BREAKDOWN_WHOLE),--whole $(BREAKDOWN_WHOLE)) \
-	    --load-share $(BREAKDOWN_WORK)/load_share.tsv --release $(BREAKDOWN_RELEASE) --output $(BREAKDOWN_DOC)
+	    --load-share $(BREAKDOWN_WORK)/load_share.tsv --gate-share $(BREAKDOWN_WORK)/gate_share.tsv \
+	    $(if $(BREAKDOWN_BEFORE),--before $(BREAKDOWN_BEFORE)) --summary $(BREAKDOWN_WORK)/summary.json \
+	    --release $(BREAKDOWN_RELEASE) --output $(BREAKDOWN_DOC)
+
+# Breakdown of release 1.4 beside that of release 1.3, from the whole sign-off
+# run of gec-power (coding window) and make power_whole
+.PHONY: power_breakdown_1.4
+power_breakdown_1.4:
+	$(MAKE) --no-print-directory power_breakdown
+	$(MAKE) --no-print-directory power_breakdown BREAKDOWN_RELEASE=1.4 BREAKDOWN_DESIGN=$(POWER)/design.json \
+	    BREAKDOWN_RTL="$(POWER_RTL)" BREAKDOWN_TB=$(POWER)/tb BREAKDOWN_NETLIST=$(POWER)/final.v \
+	    BREAKDOWN_CODING=$(BUILD)/signoff/gec_power BREAKDOWN_WHOLE=$(BUILD)/signoff/power_whole \
+	    BREAKDOWN_BEFORE=$(BUILD)/power_breakdown/1.3/summary.json BREAKDOWN_DOC=doc/power_breakdown_1.4.rst
 
 # Standard-cell power of release 1.3 over the coding window, the reference of
 # the power goal of release 1.4

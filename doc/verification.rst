@@ -321,6 +321,61 @@ and 99.9% of the branches, every line and branch of the FREEZE change among
 them, and catches 30 of 30 and 20 of 20 mutants. Its draw put no mutant into
 the FREEZE change, as for 1.1, so the four faults above stand in for one.
 
+Release 1.4
+===========
+
+Release 1.4 has the function of release 1.3 with 32 more clock gates and a
+data gate in the probability unit (*gec specification*, Power recovery of
+release 1.4). Its bench is the locked bench of 1.3, unchanged, so the checks
+of the power change are the main bench's runs on the RTL and the netlist, a
+lockstep check against 1.3, and three faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - main bench on the RTL and the netlist
+     - every run of 1.3 passes on the 1.4 RTL and, in the sign-off command's
+       gate simulation, on the routed netlist, with bit-exact codes, 160
+       cycles a symbol and the reset tests at the published minimums, so no
+       gate changes a register's reset behaviour
+   * - lockstep (``make power_lockstep``)
+     - 1.3 and 1.4 run side by side from random node streams, TREADY
+       patterns, table writes and register reads, with core, AXI and joint
+       resets of random length and start. Every output port is compared in
+       every clk cycle, data only where the valid bit says it is defined.
+       Four seeds of eight episodes run 250,000 to 285,000 cycles each.
+   * - ``make power_lockstep_fault``
+     - the same check on a copy of 1.4 that drops one weight byte must fail
+   * - slice placement on the 1.4 netlist (``make power_checks``)
+     - every lane register found by name at its site, and each weight
+       register fed straight from its SRAM's read data
+   * - scan shift (``make power_checks``)
+     - 16 chains through every flop, those behind the new gates included
+
+The faults of release 1.4 are ``[[fault]]`` entries of its configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - ``power_symbol_gate_short``, the symbol chain's gate closes one cycle
+       early
+     - the main bench, ``test=workload``
+   * - ``power_logit_hold_late``, the probability unit holds its operands on
+       the registered valid, one cycle late
+     - the main bench, ``test=workload``
+   * - ``power_row_gate_scan_tied``, the parent row gate's test enable tied
+       low
+     - the scan shift check on the placed netlist (4 chains fail)
+
+*gec power breakdown of release 1.4* gives each gate's share of coding
+cycles on which it passes an edge, from the load-share probe on the RTL. Most
+of the new gates pass an edge on 0.1% to 1.2% of coding cycles, so a gate
+held open would show there as a share near 100%, but nothing fails on it.
+
 Known weaknesses
 ================
 
@@ -355,6 +410,15 @@ Known weaknesses
 * Each FREEZE edge is checked with one placement of events on each side.
   A copy of the RTL in which FREEZE acts one cycle late is caught; one in
   which it acts one cycle early was not run.
+* The clock-gate bench follows the seven gates of release 1.0 only. The 32
+  gates of release 1.4 are checked at the ports, by the main bench and the
+  lockstep check, so a new gate held open, which changes only power, passes
+  every test. The power breakdown shows it as a higher enabled share.
+* The lockstep check compares the ports of two RTL copies only. It does not
+  run on the netlist, and its random subtrees never reach a level of more
+  than 2048 entries, so STATUS never shows OVERFLOW in it. The main bench's
+  ``test=corner_cases`` covers that level on 1.4.
+* The faults of release 1.4 cover three of the 32 new gates and the data gate.
 * The FREEZE checks rely on two behaviours that *gec interface* leaves free:
   the register block offers AWREADY and WREADY again one axil_clk cycle after
   a B handshake, and the output sends queued beats back to back. If either

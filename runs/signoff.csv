@@ -38,6 +38,20 @@ gec-eco2,setup_slack_ns,0.02372
 gec-eco2,synth_cells,53969
 gec-eco2,timed_endpoints,56118
 gec-eco2,wire_length_um,470064
+gec-power,bench_cycles_per_symbol,160
+gec-power,cell_area_um2,9840.83
+gec-power,core_area_um2,49335.8
+gec-power,die_area_um2,51314.7
+gec-power,excepted_endpoints,0
+gec-power,exceptions,2
+gec-power,hold_slack_ns,0.013393
+gec-power,period_ns,0.727
+gec-power,power_mw,118.925
+gec-power,setup_slack_ns,0.020279
+gec-power,stdcell_power_mw,33.7075
+gec-power,synth_cells,53160
+gec-power,timed_endpoints,56182
+gec-power,wire_length_um,477148
 gec-spares,bench_cycles_per_symbol,160
 gec-spares,cell_area_um2,9806.39
 gec-spares,core_area_um2,49335.8

@@ -46,8 +46,8 @@ PORT_UNITS = [
     (re.compile(r"^scan_"), "scan"),
 ]
 
-# Register banks of the load-share probe, as register paths; [*] stands for
-# any generate index
+# Register banks of the load-share probe, as register paths of release 1.3.
+# [*] stands for any generate index.
 BANKS = {
     "context.index": ["u_context.parent_index_q", "u_context.grandparent_index_q",
                       "u_context.sibling_index_q", "u_context.octdepth_index_q"],
@@ -126,8 +126,19 @@ BANKS = {
                     "u_coder.u_range_coder.state_q"],
 }
 
+# Paths that a later release moved, by bank
+RELEASE_BANKS = {
+    "1.4": {
+        "context.fifo": ["u_context.u_context_fifo.g_gated.g_entry[*].entry_q"],
+        "context.symbol_queue": ["u_context.u_symbol_queue.g_plain.entry_q"],
+        "hidden.buffers": ["u_mac.u_hidden.g_quarter[*].buffer0_q", "u_mac.u_hidden.g_quarter[*].buffer1_q"],
+        "input.beat_buffer": ["u_input.u_beat_buffer.g_gated.g_entry[*].entry_q"],
+    },
+}
+
 LOAD_SHARE_COLUMNS = ["bank", "instances", "flops", "cycles", "enable_cycles", "need_cycles",
                       "change_cycles", "bit_toggles"]
+GATE_SHARE_COLUMNS = ["gate", "cycles", "edges"]
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 KINDS = ["flops", "clock tree", "other cells", "SRAMs"]
 
@@ -503,7 +514,11 @@ def read_report(path):
         raise Failure(f"cannot read the name and figures of {path}: {error}")
 
 
-def read_load_share(path):
+def banks_of(release):
+    return {**BANKS, **RELEASE_BANKS.get(release, {})}
+
+
+def read_load_share(path, bank_paths):
     text = read_text(path, "load-share table")
     lines = [line for line in text.split("\n") if line != ""]
     if not lines or lines[0].split("\t") != LOAD_SHARE_COLUMNS:
@@ -519,20 +534,52 @@ def read_load_share(path):
                 row[column] = None if field == "-" else int(field)
         except ValueError:
             raise Failure(f"{path}:{number}: a count is not a whole number")
-        if row["bank"] not in BANKS:
+        if row["bank"] not in bank_paths:
             raise Failure(f"{path}:{number}: bank {row['bank']} has no registers in this script")
         if not row["cycles"] or not row["instances"]:
             raise Failure(f"{path}:{number}: bank {row['bank']} counted no cycles")
         banks[row["bank"]] = row
-    missing = sorted(set(BANKS) - set(banks))
+    missing = sorted(set(bank_paths) - set(banks))
     if missing:
         raise Failure(f"{path}: no counts for {', '.join(missing)}")
     return banks
 
 
-def bank_patterns():
+# Each gate of the netlist needs one row, counted over the same cycles as the banks
+def read_gate_share(path, design, cycles):
+    text = read_text(path, "gate-share table")
+    lines = [line for line in text.split("\n") if line != ""]
+    if not lines or lines[0].split("\t") != GATE_SHARE_COLUMNS:
+        raise Failure(f"{path}:1: the header is not {' '.join(GATE_SHARE_COLUMNS)}")
+    edges = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(GATE_SHARE_COLUMNS):
+            raise Failure(f"{path}:{number}: expected {len(GATE_SHARE_COLUMNS)} fields, found {len(fields)}")
+        try:
+            counted, passed = int(fields[1]), int(fields[2])
+        except ValueError:
+            raise Failure(f"{path}:{number}: a count is not a whole number")
+        gate = fields[0] + ".u_icg"
+        if gate not in design.gates:
+            raise Failure(f"{path}:{number}: gate {fields[0]} matches no clock gate of the netlist")
+        if gate in edges:
+            raise Failure(f"{path}:{number}: gate {fields[0]} appears twice")
+        if counted != cycles:
+            raise Failure(f"{path}:{number}: gate {fields[0]} counted {counted} cycles, the banks {cycles}")
+        if passed > counted:
+            raise Failure(f"{path}:{number}: gate {fields[0]} passed more edges than there were cycles")
+        edges[gate] = passed
+    missing = [gate for gate in design.gates if gate not in edges]
+    if missing:
+        raise Failure(f"{path}: {len(missing)} clock gates of the netlist have no count, "
+                      f"for example {missing[0].replace('.u_icg', '')}")
+    return edges
+
+
+def bank_patterns(bank_paths):
     patterns = {}
-    for bank, paths in BANKS.items():
+    for bank, paths in bank_paths.items():
         parts = [re.escape(path).replace(r"\[\*\]", r"\[\d+\]") + r"(\[|\$|$)" for path in paths]
         patterns[bank] = re.compile("^(" + "|".join(parts) + ")")
     return patterns
@@ -605,7 +652,89 @@ def section(title):
     return [title, "=" * len(title), ""]
 
 
-def build_document(args, design, coding, whole, banks, checks):
+# Figures by kind and unit of one run, for a later release to compare with
+def summary_of(design, window):
+    names_by_kind = collections.defaultdict(list)
+    units = collections.defaultdict(list)
+    for name, kind in design.kind.items():
+        names_by_kind[kind].append(name)
+        if kind in ("flops", "other cells"):
+            units[design.unit.get(name) or "unattributed"].append(name)
+    units["clock tree"] = names_by_kind["clock tree"]
+    if window.missing:
+        units["unattributed"] += window.missing
+    srams = names_by_kind["SRAMs"]
+    return {
+        "run": window.name,
+        "kinds": {kind: window.total_mw(names_by_kind[kind]) for kind in KINDS},
+        "units": {unit: window.total_mw(names) for unit, names in units.items()},
+        "standard cells": window.all_mw() - window.total_mw(srams),
+        "flops": len(names_by_kind["flops"]),
+        "gated flops": sum(1 for name in names_by_kind["flops"] if design.clock_source.get(name) in design.gates),
+    }
+
+
+def read_summary(path):
+    try:
+        summary = json.loads(read_text(path, "summary"))
+    except ValueError as error:
+        raise Failure(f"cannot read the summary {path}: {error}")
+    windows = [summary.get("coding")] + ([summary["whole"]] if summary.get("whole") else [])
+    keys = ["run", "kinds", "units", "standard cells", "flops", "gated flops"]
+    if "release" not in summary or not all(isinstance(window, dict) and all(key in window for key in keys)
+                                           for window in windows):
+        raise Failure(f"{path} lacks the release or one of {', '.join(keys)}")
+    return summary
+
+
+def compare_releases(before, after, release):
+    earlier = before["release"]
+    windows = ["coding"] + (["whole"] if before.get("whole") and after.get("whole") else [])
+    labels = {"coding": "coding", "whole": "whole run"}
+    lines = section(f"Against release {earlier}")
+    first, second = before["coding"], after["coding"]
+    change = second["standard cells"] - first["standard cells"]
+    lines += paragraph(
+        f"The figures of release {earlier} come from its own breakdown of the sign-off",
+        f"runs {first['run']} (coding window) and {before['whole']['run']} (whole run)." if before.get("whole")
+        else f"run {first['run']} (coding window).",
+        f"Over the coding window, standard-cell power goes from {first['standard cells']:.2f} mW",
+        f"to {second['standard cells']:.2f} mW ({100 * change / first['standard cells']:+.1f} %).",
+        f"Flops behind clock gates go from {first['gated flops']} of {first['flops']} to",
+        f"{second['gated flops']} of {second['flops']}.")
+
+    def changes(key, names):
+        rows = []
+        for name in names:
+            row = [name]
+            for window in windows:
+                old = before[window][key].get(name, 0.0)
+                new = after[window][key].get(name, 0.0)
+                row += [milliwatts(old), milliwatts(new), f"{new - old:+.3f}"]
+            rows.append(row)
+        return rows
+
+    header = []
+    for window in windows:
+        header += [f"{earlier}, {labels[window]}", f"{release}, {labels[window]}", f"Change, {labels[window]}"]
+    rows = changes("kinds", KINDS)
+    total = ["standard cells"]
+    for window in windows:
+        old, new = before[window]["standard cells"], after[window]["standard cells"]
+        total += [milliwatts(old), milliwatts(new), f"{new - old:+.3f}"]
+    lines += list_table("Power by kind against the earlier release (mW)", ["Kind", *header], rows + [total])
+    lines += paragraph(
+        "A unit's figure holds its flops and other cells. The clock tree is a row of its own,",
+        "so the rows add up to the standard-cell power.")
+    units = set(before["coding"]["units"]) | set(second["units"])
+    order = sorted(units, key=lambda unit: (-max(before["coding"]["units"].get(unit, 0.0),
+                                                  second["units"].get(unit, 0.0)), unit))
+    lines += list_table("Standard-cell power by unit against the earlier release (mW)",
+                        ["Unit", *header], changes("units", order))
+    return lines
+
+
+def build_document(args, design, coding, whole, banks, gate_edges, before, checks):
     netlist = design.netlist
     names_by_kind = collections.defaultdict(list)
     for name, kind in design.kind.items():
@@ -623,8 +752,11 @@ def build_document(args, design, coding, whole, banks, checks):
     lines = [
         f".. Generated by scripts/power_breakdown.py from the sign-off run {coding.name} (coding window)",
         f"   {f'and {whole.name} (whole run)' if whole else 'alone'}. Do not edit by hand: rerun the script.",
-        "",
     ]
+    if before:
+        runs = before["coding"]["run"] + (f" and {before['whole']['run']}" if before.get("whole") else "")
+        lines.append(f"   The release {before['release']} figures come from its own breakdown of {runs}.")
+    lines.append("")
     title = f"Power breakdown of release {args.release}"
     lines += ["=" * len(title), title, "=" * len(title), ""]
     lines += paragraph(
@@ -663,6 +795,11 @@ def build_document(args, design, coding, whole, banks, checks):
     rows.append(["total", str(len(netlist.cells)), milliwatts(coding.all_mw()), "100.0",
                  *([milliwatts(whole.all_mw())] if whole else [])])
     lines += list_table("Power by kind (mW)", ["Kind", "Cells", "Coding", "Coding %", *also_header], rows)
+
+    # Against the earlier release
+    if before:
+        after = {"coding": summary_of(design, coding), "whole": summary_of(design, whole) if whole else None}
+        lines += compare_releases(before, after, args.release)
 
     # Flops by unit
     lines += section("Flops by unit")
@@ -715,6 +852,71 @@ def build_document(args, design, coding, whole, banks, checks):
     lines += list_table("Clock tree by branch (mW)",
                         ["Branch", "Cells", "Flops behind the gate", "Coding", *also_header], rows)
 
+    # Flops by clock
+    lines += section("Gated and free-running flops")
+    flops_by_clock = collections.defaultdict(list)
+    for name in names_by_kind["flops"]:
+        source = design.clock_source.get(name)
+        if source in design.gates:
+            flops_by_clock["behind a clock gate"].append(name)
+        elif source is None:
+            flops_by_clock["clock pin tied off"].append(name)
+        else:
+            flops_by_clock[f"free-running on {source}"].append(name)
+    clock_cells = {
+        "behind a clock gate": [name for gate in design.gates for name in branches[gate]],
+        "free-running on clk": branches["clk leaves"],
+        "free-running on axil_clk": branches["axil_clk tree"],
+    }
+    gated = flops_by_clock["behind a clock gate"]
+    lines += paragraph(
+        f"Of the {len(names_by_kind['flops'])} flops, {len(gated)}",
+        f"({percent(len(gated), len(names_by_kind['flops']))} %) are clocked behind the",
+        f"{len(design.gates)} clock gates. The clock tree column holds the cells that clock each",
+        "group directly: the gates with the buffers behind them, the clk leaves and the axil_clk",
+        f"tree. The clk root and trunk ({milliwatts(coding.total_mw(branches['clk root and trunk']))} mW",
+        "over the coding window) feed the gates and the leaves alike and are left out.")
+    rows = []
+    for group in ["behind a clock gate", "free-running on clk", "free-running on axil_clk", "clock pin tied off"]:
+        names = flops_by_clock.pop(group, [])
+        tree = clock_cells.get(group)
+        row = [group, str(len(names)), milliwatts(coding.total_mw(names)),
+               milliwatts(coding.total_mw(tree)) if tree is not None else "", *also(names)]
+        if whole:
+            row.append(milliwatts(whole.total_mw(tree)) if tree is not None else "")
+        rows.append(row)
+    if flops_by_clock:
+        raise Failure(f"flops on an unknown clock: {', '.join(sorted(flops_by_clock))}")
+    lines += list_table("Flops by clock (mW)",
+                        ["Clock", "Flops", "Flops, coding", "Clock tree, coding",
+                         *(["Flops, whole run", "Clock tree, whole run"] if whole else [])], rows)
+
+    # Clock gates
+    lines += section("Clock gates")
+    behind_gate = collections.defaultdict(list)
+    for name in names_by_kind["flops"]:
+        if design.clock_source.get(name) in design.gates:
+            behind_gate[design.clock_source[name]].append(name)
+    weighted = sum(gate_edges[gate] * len(behind_gate[gate]) for gate in design.gates)
+    lines += paragraph(
+        "Enabled is the share of coding cycles on which the gate passes a clk edge, counted by the",
+        "probe at the gate's enable. The unit is that of the flops behind the gate, the largest",
+        "first. Flop power is that of those flops and branch power that of the gate and the",
+        "buffers behind it, both over the coding window.",
+        "Weighted by their flops, the gates pass an edge on",
+        f"{share(weighted, cycles * len(gated))} % of coding cycles.")
+    rows = []
+    for gate in design.gates:
+        flops = behind_gate[gate]
+        units = collections.Counter(design.unit[name] or "unattributed" for name in flops)
+        rows.append([gate.replace(".u_icg", ""), ", ".join(unit for unit, _ in units.most_common()) or "none",
+                     str(len(flops)), share(gate_edges[gate], cycles),
+                     milliwatts(coding.total_mw(flops)), milliwatts(coding.total_mw(branches[gate])),
+                     *also(flops), *also(branches[gate])])
+    lines += list_table("Clock gates over the coding window",
+                        ["Gate", "Unit", "Flops", "Enabled %", "Flops (mW)", "Branch (mW)",
+                         *(["Flops, whole run (mW)", "Branch, whole run (mW)"] if whole else [])], rows)
+
     # Other cells by unit
     lines += section("Other cells by unit")
     lines += paragraph(
@@ -755,7 +957,7 @@ def build_document(args, design, coding, whole, banks, checks):
         "Toggle is the mean share of its bits that change in a cycle. Shares are taken over all",
         "instances of a bank (for example the 64 lanes). Power is that of the bank's flops over",
         "the coding window, without their clock buffers or input logic.")
-    patterns = bank_patterns()
+    patterns = bank_patterns(banks_of(args.release))
     members = collections.defaultdict(list)
     for name in names_by_kind["flops"]:
         matched = [bank for bank, pattern in patterns.items() if pattern.match(name)]
@@ -829,7 +1031,10 @@ def main():
     parser.add_argument("--coding", required=True, help="sign-off output folder of the coding window")
     parser.add_argument("--whole", help="sign-off output folder of the whole run, shown beside the coding window")
     parser.add_argument("--load-share", required=True, help="load-share table of the probe")
+    parser.add_argument("--gate-share", required=True, help="gate-share table of the probe")
     parser.add_argument("--release", required=True, help="release number for the title")
+    parser.add_argument("--summary", help="JSON file to write with the figures by kind and unit")
+    parser.add_argument("--before", help="summary of an earlier release, to compare with")
     parser.add_argument("--output", required=True, help="reStructuredText file to write")
     parser.add_argument("--remainder", type=float, default=0.5,
                         help="largest unattributed share of standard-cell power, in percent")
@@ -870,7 +1075,12 @@ def main():
         whole = Window(args.whole, design, stated) if args.whole else None
         windows = [coding] + ([whole] if whole else [])
         progress(f"reading {args.load_share}")
-        banks = read_load_share(args.load_share)
+        banks = read_load_share(args.load_share, banks_of(args.release))
+        cycles = next(iter(banks.values()))["cycles"]
+        if any(row["cycles"] != cycles for row in banks.values()):
+            raise Failure(f"{args.load_share}: the banks counted different numbers of cycles")
+        progress(f"reading {args.gate_share}")
+        gate_edges = read_gate_share(args.gate_share, design, cycles)
 
         # Unattributed power must stay below the remainder
         unattributed = [name for name in netlist.cells if not design.unit.get(name)]
@@ -910,9 +1120,19 @@ def main():
         checks += list_table("This breakdown against the report (mW)",
                              ["Run", "Figure", "Breakdown", "Report", "Difference"], rows)
 
+        before = None
+        if args.before:
+            progress(f"reading {args.before}")
+            before = read_summary(args.before)
+
         progress(f"writing {args.output}")
-        document = build_document(args, design, coding, whole, banks, checks)
+        document = build_document(args, design, coding, whole, banks, gate_edges, before, checks)
         pathlib.Path(args.output).write_text(document)
+        if args.summary:
+            progress(f"writing {args.summary}")
+            summary = {"release": args.release, "coding": summary_of(design, coding),
+                       "whole": summary_of(design, whole) if whole else None}
+            pathlib.Path(args.summary).write_text(json.dumps(summary, indent=2, sort_keys=True) + "\n")
     except Failure as failure:
         print(f"power_breakdown: FAIL {failure}", file=sys.stderr)
         return 1

@@ -1,5 +1,25 @@
 // Register bank load share
 
+// Release 1.4 moves the FIFO words and hidden buffers into generate blocks,
+// gates the banks that load without an enable in 1.3 and holds the
+// probability unit's input stage between logits. The Makefile defines
+// GEC_RELEASE_1_4 for that release.
+`ifdef GEC_RELEASE_1_4
+`define GEC_GATED 1'b1
+`define GEC_GATE_ENABLE(gate) gate.enable
+`define GEC_GATED_ENTRY(fifo, slot) fifo.g_gated.g_entry[slot].entry_q
+`define GEC_PLAIN_ENTRY(fifo, slot) fifo.g_plain.entry_q[slot]
+`define GEC_HIDDEN_BUFFERS {gec_mac_hidden.buffer1, gec_mac_hidden.buffer0}
+`define GEC_LOGIT_LOAD gec_prob.logit_valid
+`else
+`define GEC_GATED 1'b0
+`define GEC_GATE_ENABLE(gate) 1'b1
+`define GEC_GATED_ENTRY(fifo, slot) fifo.entry_q[slot]
+`define GEC_PLAIN_ENTRY(fifo, slot) fifo.entry_q[slot]
+`define GEC_HIDDEN_BUFFERS {gec_mac_hidden.buffer1_q, gec_mac_hidden.buffer0_q}
+`define GEC_LOGIT_LOAD 1'b1
+`endif
+
 package gec_load_share_pkg;
 
     bit     counting = 1'b0;
@@ -14,6 +34,20 @@ package gec_load_share_pkg;
     longint needed [string];
     longint changed [string];
     longint toggles [string];
+
+    // Edges passed by each clock gate, by instance path
+    string  top_scope;
+    longint gate_edges [string];
+
+    // Drop the last name of a hierarchical path
+    function automatic string parent_scope(string path);
+        for (int index = path.len() - 1; index > 0; index--) begin
+            if (path[index] == ".") begin
+                return path.substr(0, index - 1);
+            end
+        end
+        return path;
+    endfunction
 
 endpackage
 
@@ -71,6 +105,31 @@ module gec_load_counter #(
 
 endmodule
 
+// One clock gate. The enable seen at a clk edge is the one that the gate's
+// latch holds, so counting it there keeps gate edges and cycles in step.
+module gec_gate_load (
+    input wire clk,
+    input wire enable,
+    input wire test_enable
+);
+
+    import gec_load_share_pkg::*;
+
+    string path;
+
+    initial begin
+        path = $sformatf("%m");
+        gate_edges[path] = 0;
+    end
+
+    always @(posedge clk) begin
+        if (counting && (enable || test_enable)) begin
+            gate_edges[path] += 1;
+        end
+    end
+
+endmodule
+
 // Window, totals and report, bound into the top
 module gec_load_share (
     input wire clk,
@@ -78,6 +137,11 @@ module gec_load_share (
 );
 
     import gec_load_share_pkg::*;
+
+    // Name gates from the top
+    initial begin
+        top_scope = parent_scope($sformatf("%m"));
+    end
 
     // Start at the first node beat
     always @(posedge clk) begin
@@ -124,6 +188,31 @@ module gec_load_share (
                 $fclose(file);
                 $display("load share: wrote %0d banks to %s", instances.num(), path);
             end
+
+            file = 0;
+            if ($value$plusargs("gate_share=%s", path)) begin
+                file = $fopen(path, "w");
+                if (file == 0) begin
+                    $display("gate share: FAIL, cannot write %s", path);
+                end else begin
+                    $fdisplay(file, "gate\tcycles\tedges");
+                end
+            end
+            foreach (gate_edges[scope]) begin
+                string gate;
+
+                // Name the gate as the netlist does, below the top
+                gate = parent_scope(scope);
+                gate = gate.substr(top_scope.len() + 1, gate.len() - 1);
+                $display("gate share: %s cycles %0d edges %0d", gate, cycles, gate_edges[scope]);
+                if (file != 0) begin
+                    $fdisplay(file, "%s\t%0d\t%0d", gate, cycles, gate_edges[scope]);
+                end
+            end
+            if (file != 0) begin
+                $fclose(file);
+                $display("gate share: wrote %0d gates to %s", gate_edges.num(), path);
+            end
         end
     end
 
@@ -145,30 +234,30 @@ module gec_context_load (
                   gec_context.sibling_index_q, gec_context.octdepth_index_q})
     );
 
-    gec_load_counter #(.BANK("context.parent_row"), .WIDTH(256), .HAS_ENABLE(1'b0), .HAS_NEED(1'b1)) u_parent_row (
+    gec_load_counter #(.BANK("context.parent_row"), .WIDTH(256), .HAS_ENABLE(`GEC_GATED), .HAS_NEED(1'b1)) u_parent_row (
         .clk    (clk),
-        .enable (1'b1),
+        .enable (`GEC_GATE_ENABLE(gec_context.u_parent_row_gate)),
         .need   (stage[1]),
         .value  (gec_context.parent_row_q)
     );
 
-    gec_load_counter #(.BANK("context.grandparent_row"), .WIDTH(256), .HAS_ENABLE(1'b0), .HAS_NEED(1'b1)) u_grandparent_row (
+    gec_load_counter #(.BANK("context.grandparent_row"), .WIDTH(256), .HAS_ENABLE(`GEC_GATED), .HAS_NEED(1'b1)) u_grandparent_row (
         .clk    (clk),
-        .enable (1'b1),
+        .enable (`GEC_GATE_ENABLE(gec_context.u_grandparent_row_gate)),
         .need   (stage[1]),
         .value  (gec_context.grandparent_row_q)
     );
 
-    gec_load_counter #(.BANK("context.sibling_row"), .WIDTH(256), .HAS_ENABLE(1'b0), .HAS_NEED(1'b1)) u_sibling_row (
+    gec_load_counter #(.BANK("context.sibling_row"), .WIDTH(256), .HAS_ENABLE(`GEC_GATED), .HAS_NEED(1'b1)) u_sibling_row (
         .clk    (clk),
-        .enable (1'b1),
+        .enable (`GEC_GATE_ENABLE(gec_context.u_sibling_row_gate)),
         .need   (stage[1]),
         .value  (gec_context.sibling_row_q)
     );
 
-    gec_load_counter #(.BANK("context.octdepth_row"), .WIDTH(256), .HAS_ENABLE(1'b0), .HAS_NEED(1'b1)) u_octdepth_row (
+    gec_load_counter #(.BANK("context.octdepth_row"), .WIDTH(256), .HAS_ENABLE(`GEC_GATED), .HAS_NEED(1'b1)) u_octdepth_row (
         .clk    (clk),
-        .enable (1'b1),
+        .enable (`GEC_GATE_ENABLE(gec_context.u_octdepth_row_gate)),
         .need   (stage[1]),
         .value  (gec_context.octdepth_row_q)
     );
@@ -177,32 +266,32 @@ module gec_context_load (
 
     generate
         for (element = 0; element < 32; element = element + 1) begin : g_element
-            gec_load_counter #(.BANK("context.pair"), .WIDTH(18), .HAS_ENABLE(1'b0), .HAS_NEED(1'b1)) u_pair (
+            gec_load_counter #(.BANK("context.pair"), .WIDTH(18), .HAS_ENABLE(`GEC_GATED), .HAS_NEED(1'b1)) u_pair (
                 .clk    (clk),
-                .enable (1'b1),
+                .enable (`GEC_GATE_ENABLE(gec_context.u_pair_first_gate)),
                 .need   (stage[2]),
                 .value  ({gec_context.g_element[element].pair_first_q, gec_context.g_element[element].pair_second_q})
             );
 
-            gec_load_counter #(.BANK("context.sum"), .WIDTH(10), .HAS_ENABLE(1'b0), .HAS_NEED(1'b1)) u_sum (
+            gec_load_counter #(.BANK("context.sum"), .WIDTH(10), .HAS_ENABLE(`GEC_GATED), .HAS_NEED(1'b1)) u_sum (
                 .clk    (clk),
-                .enable (1'b1),
+                .enable (`GEC_GATE_ENABLE(gec_context.u_sum_gate)),
                 .need   (stage[3]),
                 .value  (gec_context.g_element[element].sum_q)
             );
 
-            gec_load_counter #(.BANK("context.requant_round"), .WIDTH(17), .HAS_ENABLE(1'b0), .HAS_NEED(1'b1)) u_round (
+            gec_load_counter #(.BANK("context.requant_round"), .WIDTH(17), .HAS_ENABLE(`GEC_GATED), .HAS_NEED(1'b1)) u_round (
                 .clk    (clk),
-                .enable (1'b1),
+                .enable (`GEC_GATE_ENABLE(gec_context.u_requant_gate)),
                 .need   (stage[4]),
                 .value  ({gec_context.g_element[element].u_requant.rounded_q,
                           gec_context.g_element[element].u_requant.negative_q,
                           gec_context.g_element[element].u_requant.shift_q})
             );
 
-            gec_load_counter #(.BANK("context.requant_result"), .WIDTH(8), .HAS_ENABLE(1'b0), .HAS_NEED(1'b1)) u_result (
+            gec_load_counter #(.BANK("context.requant_result"), .WIDTH(8), .HAS_ENABLE(`GEC_GATED), .HAS_NEED(1'b1)) u_result (
                 .clk    (clk),
-                .enable (1'b1),
+                .enable (`GEC_GATE_ENABLE(gec_context.u_requant_gate)),
                 .need   (stage[5]),
                 .value  (gec_context.g_element[element].u_requant.result)
             );
@@ -210,9 +299,9 @@ module gec_context_load (
     endgenerate
 
     // Stage k of the chain is needed on the edge after stage k-1 was valid
-    gec_load_counter #(.BANK("context.symbol_stages"), .WIDTH(63), .HAS_ENABLE(1'b0), .HAS_NEED(1'b1)) u_symbol_stages (
+    gec_load_counter #(.BANK("context.symbol_stages"), .WIDTH(63), .HAS_ENABLE(`GEC_GATED), .HAS_NEED(1'b1)) u_symbol_stages (
         .clk    (clk),
-        .enable (1'b1),
+        .enable (`GEC_GATE_ENABLE(gec_context.u_symbol_gate)),
         .need   (gec_context.node_take | (|stage[5:0])),
         .value  ({gec_context.stage_symbol_q[6], gec_context.stage_symbol_q[5], gec_context.stage_symbol_q[4],
                   gec_context.stage_symbol_q[3], gec_context.stage_symbol_q[2], gec_context.stage_symbol_q[1],
@@ -223,15 +312,15 @@ module gec_context_load (
         .clk    (clk),
         .enable (gec_context.u_context_fifo.push),
         .need   (1'b0),
-        .value  ({gec_context.u_context_fifo.entry_q[1], gec_context.u_context_fifo.entry_q[0]})
+        .value  ({`GEC_GATED_ENTRY(gec_context.u_context_fifo, 1), `GEC_GATED_ENTRY(gec_context.u_context_fifo, 0)})
     );
 
     gec_load_counter #(.BANK("context.symbol_queue"), .WIDTH(36)) u_symbol_queue (
         .clk    (clk),
         .enable (gec_context.u_symbol_queue.push),
         .need   (1'b0),
-        .value  ({gec_context.u_symbol_queue.entry_q[3], gec_context.u_symbol_queue.entry_q[2],
-                  gec_context.u_symbol_queue.entry_q[1], gec_context.u_symbol_queue.entry_q[0]})
+        .value  ({`GEC_PLAIN_ENTRY(gec_context.u_symbol_queue, 3), `GEC_PLAIN_ENTRY(gec_context.u_symbol_queue, 2),
+                  `GEC_PLAIN_ENTRY(gec_context.u_symbol_queue, 1), `GEC_PLAIN_ENTRY(gec_context.u_symbol_queue, 0)})
     );
 
 endmodule
@@ -269,7 +358,7 @@ module gec_hidden_load (
         .clk    (clk),
         .enable (gec_mac_hidden.scaled_valid_q),
         .need   (1'b0),
-        .value  ({gec_mac_hidden.buffer1_q, gec_mac_hidden.buffer0_q})
+        .value  (`GEC_HIDDEN_BUFFERS)
     );
 
 endmodule
@@ -428,7 +517,7 @@ module gec_node_input_load (
         .clk    (clk),
         .enable (gec_node_input.u_beat_buffer.push),
         .need   (1'b0),
-        .value  ({gec_node_input.u_beat_buffer.entry_q[1], gec_node_input.u_beat_buffer.entry_q[0]})
+        .value  ({`GEC_GATED_ENTRY(gec_node_input.u_beat_buffer, 1), `GEC_GATED_ENTRY(gec_node_input.u_beat_buffer, 0)})
     );
 
     gec_load_counter #(.BANK("input.beat"), .WIDTH(37)) u_beat (
@@ -489,7 +578,7 @@ module gec_prob_load (
 
     gec_load_counter #(.BANK("prob.input"), .WIDTH(71), .HAS_NEED(1'b1)) u_input (
         .clk    (clk),
-        .enable (1'b1),
+        .enable (`GEC_LOGIT_LOAD),
         .need   (gec_prob.logit_valid),
         .value  ({gec_prob.in_lo_q, gec_prob.in_hi_q, gec_prob.in_pass_q, gec_prob.in_index_q})
     );
@@ -584,3 +673,4 @@ bind gec_node_input gec_node_input_load u_load (.clk(clk));
 bind gec_code_output gec_code_output_load u_load (.clk(clk));
 bind gec_prob gec_prob_load u_load (.clk(clk));
 bind gec_range_coder gec_range_coder_load u_load (.clk(clk));
+bind gec_clock_gate gec_gate_load u_load (.clk(clk), .enable(enable), .test_enable(test_enable));
