@@ -472,3 +472,16 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 
      - 
+   * - 043
+     - working tree of 1466007
+     - whole sign-off run of ``gec-power`` with ``--record``: every check and
+       goal passed, electrical failed only on the stale slew row, which was
+       removed; Vt recovery now holds slew; whole-run power 26.58 mW of
+       standard cells (``043-power-signoff.rst``)
+     - +20.3 (1.4)
+     - 0
+     - 32.1 / 13.4
+     - 0
+     - 0 router
+     - 63,427 with spares
+     - 66.27%
