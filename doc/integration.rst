@@ -21,23 +21,46 @@ Release 1.4, not yet released
 =============================
 
 Release 1.4 is a new layout of the function of release 1.3 with less
-standard-cell power. It is built and checked (runs 037 to 040) but not signed
-off, so use release 1.3 until it is. What it keeps and changes for you:
+standard-cell power, in the same outline with the same pins. Its whole
+sign-off run passed (run 043), but its release run has not yet been made, so
+use release 1.3 until it is.
 
-* The pins, the outline and the abstract: the LEF of 1.4 is byte for byte
-  ``views/gec.lef``. The register map, the reset minimums and the throughput
-  (160 cycles a symbol) are those of 1.3, and every output port carries the
-  values of 1.3 in every cycle.
-* The power for your budget: over the coding phase of the workload, the
-  standard cells take 33.71 mW against 44.69 mW in 1.3 (the SRAMs' 85.22 mW,
-  an estimate, is unchanged), so the block takes 118.93 mW against 129.91.
-* The Liberty models, in ``views/1.4``, from a new layout: their arcs and
-  values differ from 1.3's by up to a few picoseconds.
-* The spare cells: 42 clusters placed by the rules of release 1.2, every cell
-  within 30 um of a complete cluster, on a new placement.
-* Scan: 16 chains through every flop, the flops behind the 32 new clock gates
-  included: 14 of 843 flops, one of 836 and the axil_clk chain of 460, so
-  the shift length falls from 865 to 843 cycles.
+What stays as it was in release 1.3:
+
+* the pins, the outline and the power grid, so the abstract LEF of 1.4 is
+  byte for byte ``views/gec.lef``;
+* the function, the register map and the reset minimums, so software cannot
+  tell 1.4 from 1.3, and every output port carries the values of 1.3 in
+  every cycle;
+* the throughput, 160 cycles a symbol.
+
+What changes:
+
+* Power for your budget (sign-off power check at TT, workload activity,
+  SRAM share an estimate). Over the coding phase of the workload, from its
+  first node beat, the standard cells take 33.71 mW against 44.69 mW in 1.3,
+  and the block 118.93 mW against 129.91. Over the whole workload, table
+  loading included, the figures are 26.58 mW against 37.44, and 110.90 mW
+  against 121.76. Leakage at TT is 1.459 mW against 1.486; at SS it is
+  about seven times higher.
+* Clock latency. The 32 new clock gates add a gate level to most clk
+  branches, and the tree is balanced to them. In the Liberty models the clk
+  insertion delay is 200 to 317 ps at SS (1.3: 181 to 253 ps) and 127 to
+  190 ps at FF (1.3: 116 to 175 ps). Balance the SoC's clk tree to the new
+  figures.
+* The Liberty models, in ``views/1.4``, have the same 524 arcs as 1.3. Their
+  values follow the later clock. At SS, clk-to-output of the code stream
+  rises by 10 to 115 ps (``m_axis_code_tdata[30]`` from 331 to 446 ps) and
+  of ``s_axis_node_tready`` by 42 to 55 ps, and the node stream's inputs need
+  41 to 70 ps less setup and 36 to 67 ps more hold. At FF the changes are
+  within 30 ps. The AXI4-Lite arcs move by up to 48 ps either way at SS,
+  since axil_clk's tree was built again.
+* Scan: 16 chains through every flop, those behind the new gates included:
+  14 of 843 flops, one of 836 and the axil_clk chain of 460. The shift
+  length falls from 865 to 843 cycles.
+* The spare cells: 42 clusters placed by the rules of release 1.2 on the new
+  placement, every cell within 26.5 um of a complete cluster.
+* Static drop: 0.98% on VDD and 1.47% on VSS, against 1.33% and 1.31%.
 
 Release 1.3
 ===========

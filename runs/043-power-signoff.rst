@@ -154,9 +154,18 @@ workload's activity; the SRAM share is an estimate.
    * - scan chains
      - 15 of 830 to 865 flops, one of 460
      - 14 of 843, one of 836, one of 460
+   * - clk insertion delay in the Liberty, SS / FF
+     - 181 to 253 / 116 to 175 ps
+     - 200 to 317 / 127 to 190 ps
    * - ``workload_ns``, coding window
      - 93,527
      - 93,527
+
+The clock gates add a level to most clk branches, and the tree builder
+balanced the rest to them, so the latest clk sink is 73 ps later at SS than
+in 1.3. *gec integration notes* give what this moves in the Liberty models:
+clk-to-output of the code stream up to 115 ps later at SS, and up to 67 ps
+more hold at the node stream's inputs.
 
 The breakdowns by unit, clock branch and gate are *gec power breakdown of
 release 1.3* and *gec power breakdown of release 1.4*. The clock tree of 1.4
