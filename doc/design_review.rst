@@ -193,7 +193,7 @@ them.
      - Data gating only outside the lanes; the weight registers stay fed
        straight from the SRAM read data.
      - the slice check of the 1.4 database (``make power_checks``, run 039)
-       and the worst paths of 1.4
+       and the worst paths of 1.4 (run 043), where no lane path binds
    * - 19
      - The workload loads its tables for 40,000 of its 168,683 cycles with
        the lanes and coder stopped. A gate that saves power only while the
@@ -202,8 +202,8 @@ them.
      - serious
      - Power is judged over the coding window, from the first node beat, for
        1.3 and 1.4 alike, with the whole-run figure beside it.
-     - run 037 (1.3 over the window); 1.4 over the same window is still to
-       be run whole
+     - run 037 (1.3 over the window) and run 043 (1.4 over the same window,
+       with the whole-run figures of both)
    * - 20
      - ENABLE clears on either reset. Behind a gate that opens only in its
        own domain's reset, a core reset alone leaves ENABLE at 1 and the
@@ -212,8 +212,8 @@ them.
      - serious
      - No gate on a register that holds configuration or reset state; every
        new gate is open while the core is in reset.
-     - the locked bench's reset tests on the 1.4 RTL (run 038); on the
-       netlist in the whole sign-off run, still to come
+     - the locked bench's reset tests on the 1.4 RTL (run 038) and on its
+       routed netlist (gate simulation, run 043)
    * - 21
      - Each SRAM model charges a fixed energy per clock edge, so gating six
        SRAM clocks would show about 22 mW saved that no model can measure,
@@ -229,4 +229,5 @@ them.
      - serious
      - The mutant check runs on the 1.4 RTL before layout, and its release
        figures are read then.
-     - run 038: 29 of 30 and 19 of 20 by the main bench alone
+     - run 038: 29 of 30 and 19 of 20 by the main bench alone, the same in
+       run 043
