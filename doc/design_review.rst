@@ -193,7 +193,8 @@ them.
      - Data gating only outside the lanes; the weight registers stay fed
        straight from the SRAM read data.
      - the slice check of the 1.4 database (``make power_checks``, run 039)
-       and the worst paths of 1.4 (run 043), where no lane path binds
+       and the worst paths of 1.4 (run 043), where the worst setup path is
+       not a lane path
    * - 19
      - The workload loads its tables for 40,000 of its 168,683 cycles with
        the lanes and coder stopped. A gate that saves power only while the

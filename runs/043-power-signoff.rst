@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run 043: the whole sign-off run of release 1.4
-=============================================
+==============================================
 
 Run 043 is the whole sign-off run of ``gec-power`` (``signoff run
 signoff/gec_power.toml --record``) on the layout built from the working tree
