@@ -17,13 +17,12 @@ spare cells to the layout of 1.1, and release 1.3 rewires some of them in
 metal only. The sections Release 1.3, Release 1.2 and Release 1.1 below give
 what each changes for you.
 
-Release 1.4, not yet released
-=============================
+Release 1.4
+===========
 
 Release 1.4 is a new layout of the function of release 1.3 with less
-standard-cell power, in the same outline with the same pins. Its whole
-sign-off run passed (run 043), but its release run has not yet been made, so
-use release 1.3 until it is.
+standard-cell power, in the same outline with the same pins. It is signed
+off (release run 044, commit 3728d42).
 
 What stays as it was in release 1.3:
 

@@ -485,3 +485,15 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 63,427 with spares
      - 66.27%
+   * - 044
+     - clean clone of 3728d42 (release 1.4)
+     - release: ``make signoff SIGNOFF_FLAGS=--release`` over 1.0 to 1.4
+       (9,720 s), SIGNOFF PASS on all five configurations, every short and
+       view check, then the views (``044-release-1.4.rst``)
+     - +20.3 (1.4)
+     - 0
+     - 32.1 / 13.4
+     - 0
+     - 0 router
+     - 63,427 with spares
+     - 66.27%
