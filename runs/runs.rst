@@ -497,3 +497,15 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 63,427 with spares
      - 66.27%
+   * - 045
+     - clean clone of bfb5a1f
+     - CI alone on the machine after release 1.4: layout, early check,
+       sign-off CI checks (19 passed, electrical among them, no pending
+       row), short checks, lockstep; passed in 1,229 s
+     - +20.3 (1.4)
+     - 0
+     - 
+     - 0
+     - 0 router
+     - 
+     - 
