@@ -44,7 +44,7 @@ endef
 
 # Synthesis
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL) constraints/gec_func.sdc tools/synth.tcl)
+	$(call stamp,$(RTL) $(SDC_FILE) tools/synth.tcl)
 $(RESULTS)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(REPORTS) $(LOGS)
 	@echo "== synth"
@@ -326,11 +326,11 @@ model:
 	python3 model/gec_model.py --self-test --check
 
 # Continuous integration: the model, the workload at L = 32 and 16, the flow
-# of release 1.4 at full size to GDS, its early constraint check, the
+# of release 1.5 at full size to GDS, its early constraint check, the
 # sign-off checks of the bench, coverage, mutants and layout, its short
-# checks and the lockstep check against 1.3. A miss that signoff/pending lists
-# leaves the verdict open and the run passing. The layouts of 1.0 to 1.3, all
-# made from the same RTL and scripts, are left to make signoff, which builds
+# checks and the lockstep check of the 1.4 RTL, which 1.5 shares, against
+# 1.3. A miss that signoff/pending lists leaves the verdict open and the run
+# passing. The layouts of 1.0 to 1.4 are left to make signoff, which builds
 # and signs off every release.
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants,size,structure,placement,macros,grid,routing,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions
 ci:
@@ -338,32 +338,36 @@ ci:
 	$(MAKE) --no-print-directory model
 	@echo "== ci: array sizes"
 	$(MAKE) --no-print-directory lanes
-	@echo "== ci: layout of release 1.4"
-	$(MAKE) --no-print-directory power_layout
+	@echo "== ci: layout of release 1.5"
+	$(MAKE) --no-print-directory speed_layout
 	@echo "== ci: early"
-	$(MAKE) --no-print-directory power_early SIGNOFF_OUT=$(BUILD)/signoff/power_early
+	$(MAKE) --no-print-directory speed_early SIGNOFF_OUT=$(BUILD)/signoff/speed_early
 	@echo "== ci: sign-off checks"
-	signoff run signoff/gec_power.toml -D build=$(BUILD) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/power_ci
+	signoff run signoff/gec_1600.toml -D build=$(BUILD) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/speed_ci
 	@echo "== ci: short checks"
-	$(MAKE) --no-print-directory power_checks
+	$(MAKE) --no-print-directory speed_checks
+	@echo "== ci: clock-gate bench of release 1.5"
+	$(MAKE) --no-print-directory speed_gates
 	@echo "== ci: lockstep against release 1.3"
 	$(MAKE) --no-print-directory power_lockstep
 	@echo "ci: all passed"
 
-# Whole sign-off runs of releases 1.0 to 1.4, with the short checks and
+# Whole sign-off runs of releases 1.0 to 1.5, with the short checks and
 # the view checks of each, outside CI
 # The views are built first, so that each sign-off run compares those in
 # views/ with them. Every run and check goes ahead after a failure, and the
 # target fails at the end. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
-signoff: layout views eco_layout eco_views spares_layout spares_views eco2_layout eco2_views power_layout power_views
+signoff: layout views eco_layout eco_views spares_layout spares_views eco2_layout eco2_views power_layout power_views \
+        speed_layout speed_views
 	@failed=""; \
-	for config in gec gec_eco1 gec_spares gec_eco2 gec_power; do \
+	for config in gec gec_eco1 gec_spares gec_eco2 gec_power gec_1600; do \
 	    echo "== signoff: $$config"; \
 	    signoff run signoff/$$config.toml -D build=$(BUILD) --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
 	done; \
 	for target in checks views_check eco_checks eco_views_check spares_checks spares_views_check eco2_checks eco2_views_check \
-	        power_reference power_whole power_checks power_views_check power_lockstep power_lockstep_fault; do \
+	        power_reference power_whole power_checks power_views_check power_lockstep power_lockstep_fault power_gates \
+	        speed_checks speed_views_check speed_gates; do \
 	    echo "== signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -1153,6 +1157,231 @@ power_views_update:
 	cp $(addprefix $(POWER)/views/,$(COMMITTED_VIEWS)) views/1.4/
 
 endif
+
+# Release 1.5: the 1.6 GHz speed grade, in the outline, pins and abstract of
+# release 1.0
+# The RTL and the bench are those of 1.4, built into build/gec_1600 with the
+# same patches, and timed against the 625 ps constraints. The stages of 1.0
+# run on them with the 1.5 settings, then the Vt recovery and the spare cells
+# of 1.4, the GDS and the views.
+SPEED := $(BUILD)/gec_1600
+SPEED_LAYOUT := $(SPEED)/layout
+SPEED_REPORTS := $(SPEED)/reports
+SPEED_LOGS := $(SPEED)/logs
+SPEED_STAMPS := $(SPEED)/stamps
+SPEED_PATCHES := $(POWER_PATCHES)
+SPEED_RTL := $(patsubst rtl/%,$(SPEED)/rtl/%,$(RTL))
+SPEED_SDC := constraints/gec_1600_func.sdc
+SPEED_SETTINGS := flow/speed/settings.tcl
+SPEED_FLOW := $(SPEED_SETTINGS) $(POWER_FLOW)
+SPEED_STUDY := $(SPEED)/study
+
+.PHONY: speed_sources speed_synth speed_place speed_route speed_layout speed_picture speed_paths speed_study
+
+ifeq ($(filter $(abspath $(RESULTS)),$(abspath $(SPEED)) $(abspath $(SPEED_LAYOUT)) $(abspath $(SPEED_STUDY))),)
+
+# Patched copies of the RTL and the bench, and their design description at
+# 625 ps
+$(SPEED_STAMPS)/sources: FORCE
+	$(call eco_stamp,$(RTL) $(sort $(wildcard tb/*.sv)) design.json $(SPEED_PATCHES))
+$(SPEED)/design.json: $(SPEED_STAMPS)/sources
+	@echo "== speed sources"
+	rm -rf $(SPEED)/rtl $(SPEED)/tb
+	cp -r rtl tb $(SPEED)/
+	for patch in $(SPEED_PATCHES); do \
+	    patch -p1 -d $(SPEED) --no-backup-if-mismatch < $$patch; \
+	done
+	sed -e 's#"rtl/#"$(SPEED)/rtl/#g' -e 's#"tb/gec_#"$(SPEED)/tb/gec_#g' \
+	    -e 's#"period_ns": 0.727, "target_ns": 0.727#"period_ns": 0.625, "target_ns": 0.625#' \
+	    -e 's#"period_ns": 1.454, "target_ns": 1.454#"period_ns": 1.25, "target_ns": 1.25#' \
+	    -e 's#"constraints/gec_func.sdc"#"$(SPEED_SDC)"#' design.json > $@
+	grep -q '"period_ns": 0.625' $@ && grep -q '"$(SPEED_SDC)"' $@
+$(SPEED_RTL): $(SPEED)/design.json
+speed_sources: $(SPEED)/design.json
+
+# Synthesis to routing, by the stages of 1.0 with the settings of 1.5
+SPEED_STAGES = RELEASE_SETTINGS=$(SPEED_SETTINGS) $(MAKE) --no-print-directory SDC_FILE=$(SPEED_SDC) \
+    RESULTS=$(SPEED_LAYOUT) RTL="$(SPEED_RTL)" FLOW_COMMON="$(SPEED_FLOW)"
+speed_synth: $(SPEED)/design.json
+	$(SPEED_STAGES) synth
+speed_place: $(SPEED)/design.json
+	$(SPEED_STAGES) place
+speed_route: $(SPEED)/design.json
+	$(SPEED_STAGES) place route
+$(SPEED_LAYOUT)/synth.v $(SPEED_LAYOUT)/synth_stages: speed_synth
+$(SPEED_LAYOUT)/placed.def $(SPEED_LAYOUT)/placed.v $(SPEED_LAYOUT)/reports/scan_chains.rpt: speed_place
+$(SPEED_LAYOUT)/final.odb $(SPEED_LAYOUT)/final.spef: speed_route
+
+# Run one stage after routing, with its log and runtime
+define speed_stage
+	@mkdir -p $(SPEED_REPORTS) $(SPEED_LOGS)
+	@echo "== speed $(1)"
+	@start=$$(date +%s.%N); \
+	RESULTS_DIR=$(SPEED) REPORTS_DIR=$(SPEED_REPORTS) RELEASE_SETTINGS=$(SPEED_SETTINGS) SDC_FILE=$(SPEED_SDC) $(2) \
+	    $(PNR_RUN) $(3) 2>&1 | tee $(SPEED_LOGS)/$(1).log; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%-20s %8.1f s\n", "speed_$(1)", end - start }' >> $(SPEED_REPORTS)/runtime.txt
+endef
+
+# Vt recovery on the routed layout, by the rules of 1.4
+SPEED_RECOVERED := $(SPEED)/recover
+$(SPEED_STAMPS)/recover: $(SPEED_LAYOUT)/final.odb $(SPEED_LAYOUT)/final.spef FORCE
+	$(call eco_stamp,$(SPEED_LAYOUT)/final.odb $(SPEED_LAYOUT)/final.spef flow/power/recover.tcl flow/spares/settings.tcl constraints/gec_shift.sdc $(SPEED_FLOW) $(FLOW_TIMING) $(SPEED_SDC))
+$(SPEED_RECOVERED)/final.odb: $(SPEED_STAMPS)/recover
+	@mkdir -p $(SPEED_RECOVERED)
+	$(call speed_stage,recover,RESULTS_DIR=$(SPEED_RECOVERED) RECOVER_START=$(SPEED_LAYOUT)/final.odb,flow/power/recover.tcl)
+	ln -f $(SPEED_RECOVERED)/recover.odb $@
+
+# Spare clusters, ties, routing of the tie nets and fill, by the rules of 1.2
+SPEED_SPARES_FLOW := flow/spares/settings.tcl flow/spares/queries.tcl $(SPEED_FLOW)
+$(SPEED_STAMPS)/spares_place: $(SPEED_RECOVERED)/final.odb FORCE
+	$(call eco_stamp,$(SPEED_RECOVERED)/final.odb flow/spares/place.tcl $(SPEED_SPARES_FLOW))
+$(SPEED)/spares_place.odb: $(SPEED_STAMPS)/spares_place
+	$(call speed_stage,spares_place,SPARES_START_DIR=$(SPEED_RECOVERED),flow/spares/place.tcl)
+
+$(SPEED_STAMPS)/spares_tie: $(SPEED)/spares_place.odb FORCE
+	$(call eco_stamp,$(SPEED)/spares_place.odb flow/spares/tie.tcl $(SPEED_SPARES_FLOW))
+$(SPEED)/spares_tie.odb: $(SPEED_STAMPS)/spares_tie
+	$(call speed_stage,spares_tie,,flow/spares/tie.tcl)
+
+$(SPEED_STAMPS)/spares_route: $(SPEED)/spares_tie.odb FORCE
+	$(call eco_stamp,$(SPEED)/spares_tie.odb flow/spares/route.tcl $(SPEED_SPARES_FLOW) $(FLOW_TIMING) $(SPEED_SDC))
+$(SPEED)/spares_route.odb: $(SPEED_STAMPS)/spares_route
+	$(call speed_stage,spares_route,,flow/spares/route.tcl)
+
+$(SPEED_STAMPS)/spares_fill: $(SPEED)/spares_route.odb FORCE
+	$(call eco_stamp,$(SPEED)/spares_route.odb flow/spares/fill.tcl flow/clock_report.tcl $(SPEED_SPARES_FLOW) $(FLOW_TIMING) $(SPEED_SDC))
+$(SPEED)/final.odb: $(SPEED_STAMPS)/spares_fill
+	$(call speed_stage,spares_fill,,flow/spares/fill.tcl)
+$(SPEED)/final.def $(SPEED)/final.v $(SPEED)/final.spef: $(SPEED)/final.odb
+
+# GDS merge of release 1.5
+$(SPEED_STAMPS)/gds: $(SPEED)/final.def FORCE
+	$(call eco_stamp,$(SPEED)/final.def flow/merge_gds.py)
+$(SPEED)/final.gds: $(SPEED_STAMPS)/gds
+	@echo "== speed gds"
+	$(GDS_RUN) -rd platform=$(PLATFORM_DIR) -rd results=$(SPEED) -rd design=gec 2>&1 | tee $(SPEED_LOGS)/gds.log
+
+# Picture of the routed block
+$(SPEED_STAMPS)/picture: $(SPEED)/final.def FORCE
+	$(call eco_stamp,$(SPEED)/final.def $(SPEED)/final.v flow/picture.py flow/settings.tcl)
+$(SPEED)/layout.png: $(SPEED_STAMPS)/picture
+	@echo "== speed picture"
+	$(IMAGE_RUN) flow/picture.py $(IMAGE_INPUTS) -rd results=$(SPEED) -rd output=$@ 2>&1 | tee $(SPEED_LOGS)/picture.log
+doc/speed_layout.png: $(SPEED)/layout.png
+	cp $< $@
+speed_picture: doc/speed_layout.png
+
+# Five worst setup paths at SS and hold paths at FF
+$(SPEED_STAMPS)/paths: $(SPEED)/final.odb FORCE
+	$(call eco_stamp,$(SPEED)/final.odb $(SPEED)/final.spef flow/worst_paths.tcl $(SPEED_FLOW) $(SPEED_SDC))
+$(SPEED_REPORTS)/worst_paths.rpt: $(SPEED_STAMPS)/paths
+	@for corner in ss ff; do \
+	    echo "== speed worst paths $$corner"; \
+	    PATH_CORNER=$$corner RESULTS_DIR=$(SPEED) REPORTS_DIR=$(SPEED_REPORTS) RELEASE_SETTINGS=$(SPEED_SETTINGS) SDC_FILE=$(SPEED_SDC) \
+	        $(PNR_RUN) flow/worst_paths.tcl > $(SPEED_LOGS)/worst_paths_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(SPEED_REPORTS)/worst_paths_ss.rpt $(SPEED_REPORTS)/worst_paths_ff.rpt > $@
+speed_paths: $(SPEED_REPORTS)/worst_paths.rpt
+
+speed_layout: $(SPEED)/final.gds speed_picture speed_paths
+
+# Timing study: the stages of 1.0 on the 1.4 RTL with the settings of 1.4
+# under the 625 ps constraints, then the worst slack and failing endpoints of
+# each path class at SS as placed, with the lane cones in SLVT, after
+# placement repair, routed, and routed with the 1.5 settings ahead of Vt
+# recovery
+SPEED_STUDY_STAGES = RELEASE_SETTINGS=flow/speed/study_settings.tcl $(MAKE) --no-print-directory SDC_FILE=$(SPEED_SDC) \
+    RESULTS=$(SPEED_STUDY) RTL="$(POWER_RTL)" FLOW_COMMON="flow/speed/study_settings.tcl $(POWER_FLOW)"
+$(SPEED_STUDY)/final.odb: $(POWER)/design.json FORCE
+	$(SPEED_STUDY_STAGES) place route
+
+SPEED_STUDY_RUN = SDC_FILE=$(SPEED_SDC) RELEASE_SETTINGS=flow/speed/study_settings.tcl RESULTS_DIR=$(SPEED_STUDY) \
+    REPORTS_DIR=$(SPEED_STUDY)/reports $(PNR_RUN) flow/speed/study.tcl
+$(SPEED_STUDY)/stamps/study: $(SPEED_STUDY)/final.odb $(SPEED_LAYOUT)/final.odb FORCE
+	$(call eco_stamp,$(SPEED_STUDY)/placed.odb $(SPEED_STUDY)/repair_place.odb $(SPEED_STUDY)/final.odb $(SPEED_LAYOUT)/final.odb flow/speed/study.tcl flow/speed/study_settings.tcl $(POWER_FLOW) $(FLOW_TIMING) $(SPEED_SDC))
+$(SPEED_STUDY)/reports/study.rpt: $(SPEED_STUDY)/stamps/study
+	@echo "== speed study, placed"
+	STUDY_DB=$(SPEED_STUDY)/placed.odb STUDY_REPORT=$(SPEED_STUDY)/reports/study_placed.rpt STUDY_SLVT=1 \
+	    $(SPEED_STUDY_RUN) 2>&1 | tee $(SPEED_STUDY)/logs/study_placed.log
+	@echo "== speed study, repaired"
+	STUDY_DB=$(SPEED_STUDY)/repair_place.odb STUDY_REPORT=$(SPEED_STUDY)/reports/study_repaired.rpt \
+	    $(SPEED_STUDY_RUN) 2>&1 | tee $(SPEED_STUDY)/logs/study_repaired.log
+	@echo "== speed study, routed with the tree of 1.4"
+	STUDY_DB=$(SPEED_STUDY)/final.odb STUDY_SPEF=$(SPEED_STUDY)/final.spef STUDY_REPORT=$(SPEED_STUDY)/reports/study_routed.rpt \
+	    $(SPEED_STUDY_RUN) 2>&1 | tee $(SPEED_STUDY)/logs/study_routed.log
+	@echo "== speed study, routed with the settings of 1.5"
+	STUDY_DB=$(SPEED_LAYOUT)/final.odb STUDY_SPEF=$(SPEED_LAYOUT)/final.spef STUDY_REPORT=$(SPEED_STUDY)/reports/study_speed.rpt \
+	    $(SPEED_STUDY_RUN) 2>&1 | tee $(SPEED_STUDY)/logs/study_speed.log
+	cat $(SPEED_STUDY)/reports/study_{placed,repaired,routed,speed}.rpt > $@
+speed_study: $(SPEED_STUDY)/reports/study.rpt
+
+endif
+
+# Checks and views of release 1.5
+.PHONY: speed_early speed_spare_check speed_checks speed_scan_sim
+.PHONY: speed_views speed_lef_check speed_views_check speed_views_update
+
+ifeq ($(filter $(abspath $(RESULTS)),$(abspath $(SPEED)) $(abspath $(SPEED_LAYOUT)) $(abspath $(SPEED_STUDY))),)
+
+# Constraints and taps of the placed design, ahead of routing
+speed_early: $(SPEED_LAYOUT)/placed.def
+	signoff run signoff/gec_1600.toml -D build=$(BUILD) --early $< $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+
+# Spare cells by the rules of 1.2: none used, every cell within reach
+speed_spare_check:
+	$(MAKE) --no-print-directory spare_check SPARE_CHECK_DB=$(SPEED)/final.odb SPARE_CHECK_RELEASE=1.2 \
+	    SPARE_CHECK_REPORTS=$(SPEED_REPORTS) SPARE_CHECK_LOGS=$(SPEED_LOGS)
+
+# Short checks of the netlist and database of release 1.5, against its RTL
+SPEED_CHECK_TARGETS := check_database supply_check scan_sim reset_sim equiv speed_spare_check
+speed_checks: $(SPEED)/final.odb $(SPEED)/final.v $(SPEED)/final.def $(SPEED_LAYOUT)/synth_stages $(SPEED_LAYOUT)/reports/scan_chains.rpt
+	RELEASE_SETTINGS=$(SPEED_SETTINGS) $(MAKE) --no-print-directory checks CHECK_TARGETS="$(SPEED_CHECK_TARGETS)" \
+	    SDC_FILE=$(SPEED_SDC) NETLIST=$(SPEED)/final.v DATABASE=$(SPEED)/final.odb LAYOUT_DEF=$(SPEED)/final.def \
+	    RESULTS_DIR=$(SPEED_LAYOUT) CHAIN_REPORT=$(SPEED_LAYOUT)/reports/scan_chains.rpt CHECKS=$(SPEED)/checks \
+	    CHECK_RTL="$(SPEED_RTL)" STAGES=$(SPEED_LAYOUT)/synth_stages
+
+# The scan check of release 1.5 alone, with no prerequisites
+SPEED_SCAN_NETLIST ?= $(SPEED)/final.v
+speed_scan_sim:
+	$(MAKE) --no-print-directory scan_sim SCAN_SIM_INPUTS=$(SPEED)/checks/models/cells.v NETLIST=$(SPEED_SCAN_NETLIST) \
+	    CHAIN_REPORT=$(SPEED_LAYOUT)/reports/scan_chains.rpt CHECKS=$(SPEED)/checks
+
+# Hand-off views of release 1.5, and an abstract that must equal 1.0's
+speed_views: $(SPEED)/final.odb $(SPEED)/final.v $(SPEED)/final.gds $(SPEED)/final.spef $(SPEED)/final.def
+	RELEASE_SETTINGS=$(SPEED_SETTINGS) $(MAKE) --no-print-directory views RESULTS=$(SPEED) VIEW_INPUTS= SDC_FILE=$(SPEED_SDC)
+
+speed_lef_check:
+	@cmp -s views/gec.lef $(SPEED)/views/gec.lef || \
+	    { echo "speed_lef_check: FAIL the abstract of release 1.5 differs from views/gec.lef"; exit 1; }
+	@echo "speed_lef_check: the abstract of release 1.5 equals that of release 1.0, passed"
+
+speed_views_check:
+	$(MAKE) --no-print-directory views_check RESULTS=$(SPEED) SDC_FILE=$(SPEED_SDC)
+	$(MAKE) --no-print-directory speed_lef_check
+
+speed_views_update:
+	@mkdir -p views/1.5
+	cp $(addprefix $(SPEED)/views/,$(COMMITTED_VIEWS)) views/1.5/
+
+endif
+
+# Clock-gate bench of releases 1.4 and 1.5
+# Every gate of the RTL must close on the workload, and no bank may load on
+# an edge that its gate holds back. The RTL is that of 1.4 unless GATES_RTL
+# names another copy.
+.PHONY: gates_bench power_gates speed_gates
+GATES_RTL ?= $(POWER_RTL)
+GATES_WORK ?= $(POWER)/checks/gates
+gates_bench: $(SIM_MODELS)/cells.v
+	@mkdir -p $(GATES_WORK)
+	@echo "== gates_bench $(firstword $(GATES_RTL))"
+	@printf '%s\n' $(SIM_SRAMS) tb/models/ICGx1_ASAP7_75t_L.v $(GATES_RTL) tests/gec_gates_tb.sv > $(GATES_WORK)/files.f
+	$(call sim_rtl,gec_gates_tb,$(GATES_WORK)/files.f) 2>&1 | tee $(GATES_WORK)/gates.log
+	@tail -1 $(GATES_WORK)/gates.log | grep -qx 'BENCH PASS'
+power_gates: $(POWER)/design.json
+	$(MAKE) --no-print-directory gates_bench
+speed_gates: $(SPEED)/design.json
+	$(MAKE) --no-print-directory gates_bench GATES_RTL="$(SPEED_RTL)" GATES_WORK=$(SPEED)/checks/gates
 
 # Power breakdown
 # The load share of each register bank and the share of cycles on which each

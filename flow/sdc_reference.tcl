@@ -9,7 +9,12 @@ source flow/sta_block.tcl
 
 # Time the routed netlist with the project constraints, as sign-off reads them
 set ::clock_tree_built 1
-read_sdc constraints/${design}_$mode.sdc
+# The functional constraints are those of the release, as the flow read them
+set constraints constraints/${design}_$mode.sdc
+if {$mode eq "func" && [info exists ::env(SDC_FILE)]} {
+    set constraints $::env(SDC_FILE)
+}
+read_sdc $constraints
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set report [open $::env(CHECK_DIR)/reference_${mode}_$corner.rpt w]

@@ -57,12 +57,18 @@ names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ara
 reason = "every access is a whole 32-bit word, so the register block ignores address bits 1:0 as the interface specification states"
 
 # Benches of the project's own on the RTL, counted by coverage and mutants
-# The clock-gate bench follows the seven gated clocks of release 1.0 inside
-# the block, which the main testbench, seeing only the ports, cannot. The queue bench measures the
-# latency of a one-byte subtree after idle gaps of 0 to 23 cycles.
+# The first clock-gate bench follows the seven gated clocks of release 1.0
+# inside the block, which the main testbench, seeing only the ports, cannot,
+# and the second every one of the 39 gates of release 1.4. The queue bench
+# measures the latency of a one-byte subtree after idle gaps of 0 to 23
+# cycles.
 [[extra_bench]]
 top = "gec_gate_tb"
 files = ["tests/gec_gate_tb.sv"]
+
+[[extra_bench]]
+top = "gec_gates_tb"
+files = ["tests/gec_gates_tb.sv"]
 
 [[extra_bench]]
 top = "gec_queue_tb"

@@ -53,6 +53,11 @@ progress "read $start_db"
 set setup_target 25.0
 set hold_target 12.0
 
+# A later release with a lower setup goal sets its own setup target.
+if {[info exists recover_setup_target]} {
+    set setup_target $recover_setup_target
+}
+
 # Slew target (ps)
 # A slower Vt drives its net more slowly, and the limit is 320 ps at SS. On
 # the first recovered layout the flow read two swapped drivers at 339 and

@@ -1,0 +1,16 @@
+# Release 1.5 settings
+
+# Start from the settings of release 1.4
+source flow/power/settings.tcl
+
+# Clock tree
+# Buffers from BUFx12f up, as in release 1.0. With the small leaf buffers of
+# 1.4 the routed tree reached 332 ps at SS with 85 ps of skew, because trunk
+# nodes of BUFx4f drove SRAM clock buffers at 190 ps slew, and setup missed
+# by 24 ps at 625 ps. With these the tree ends at 234 to 260 ps.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Vt recovery
+# Sign-off asks for 10 ps of setup at SS in 1.5, and the recovery keeps 5 ps
+# over that against the timers' difference, as 1.4 did over its 20 ps.
+set recover_setup_target 15.0

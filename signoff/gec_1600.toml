@@ -1,0 +1,159 @@
+# Release 1.5: the 1.6 GHz speed grade, in the outline, pins and abstract of
+# release 1.0
+# The design and the bench are those of release 1.4, timed at 625 ps.
+include = ["signoff/gec_1600.limits.toml", "signoff/gec_supply.toml"]
+name = "gec-1600"
+design = "$build/gec_1600/design.json"
+
+# clk and axil_clk come from one source outside the block, axil_clk divided
+# by two, so their edges keep a fixed phase
+related_clocks = [["clk", "axil_clk"]]
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Build folder of the implementation (signoff run ... -D build=DIR)
+[vars]
+build = "build"
+
+[files]
+synth = "$build/gec_1600/layout/synth.v"
+def = "$build/gec_1600/final.def"
+gds = "$build/gec_1600/final.gds"
+
+# Functional mode, and scan shift with both clocks at 100 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/gec_1600_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gec_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin after the floorplan and stitches 16 chains by place after global placement, so the synthesized netlist has no scan path and its scan outputs are tied low"
+
+# Address bits 1:0 of the AXI4-Lite port
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every access is a whole 32-bit word, so the register block ignores address bits 1:0 as the interface specification states"
+
+# Benches of the project's own on the RTL, counted by coverage and mutants
+# The first clock-gate bench follows the seven gated clocks of release 1.0
+# inside the block, which the main testbench, seeing only the ports, cannot,
+# and the second every one of the 39 gates of releases 1.4 and 1.5. The queue
+# bench measures the latency of a one-byte subtree after idle gaps of 0 to 23
+# cycles.
+[[extra_bench]]
+top = "gec_gate_tb"
+files = ["tests/gec_gate_tb.sv"]
+
+[[extra_bench]]
+top = "gec_gates_tb"
+files = ["tests/gec_gates_tb.sv"]
+
+[[extra_bench]]
+top = "gec_queue_tb"
+files = ["tests/gec_queue_tb.sv"]
+
+# Power over the coding phase, from the workload's first node beat at
+# 625 ps (the clk edge of cycle 40,051, at 25,032.188 ns) to the end of the run
+[power]
+from_ns = 25032.0
+
+# Targets of release 1.5
+# The standard-cell energy over the coding window may be 1.10 times that of
+# release 1.4 over the same workload: 33.707 mW over 93,527 ns in gec-power,
+# 3,152.6 nJ, so at most 3,467.8 nJ.
+[[goal]]
+figure = "stdcell_energy_nj"
+value = "(power_mw - macro_power_mw) * workload_ns / 1000"
+max = 3467.8
+
+[[goal]]
+figure = "stdcell_power_mw"
+value = "power_mw - macro_power_mw"
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "utilisation_pct"
+max = 67.0
+
+[[goal]]
+figure = "workload_ns"
+
+# Committed hand-off views of release 1.5, beside those of 1.0 to 1.4
+[[rebuilt]]
+committed = "views/1.5/gec.lef"
+built = "$build/gec_1600/views/gec.lef"
+
+[[rebuilt]]
+committed = "views/1.5/gec_*.lib"
+built = "$build/gec_1600/views/gec_*.lib"
+
+# Faults of release 1.5
+# The speed change is in the constraints, the clock tree and the recovery
+# target, so each fault damages one of them in the copy and rebuilds what it
+# touches. The clock-gate faults damage the copy of the RTL, and only the
+# clock-gate bench of every gate can see them.
+[[fault]]
+patch = "tests/faults/speed_constraints_of_1.4.patch"
+fails = "sdc"
+
+[[fault]]
+patch = "tests/faults/speed_tree_of_1.4.patch"
+build = "make build/gec_1600/final.def"
+fails = "slack"
+needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*", "$build/gec_1600/layout/synth.v", "$build/gec_1600/layout/synth_stages/*", "$build/gec_1600/layout/stamps/*"]
+
+[[fault]]
+patch = "tests/faults/speed_recover_without_margin.patch"
+build = "make build/gec_1600/final.def"
+fails = "goals:setup_slack_func_SS_ns"
+needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*", "$build/gec_1600/layout/synth.v", "$build/gec_1600/layout/synth_stages/*", "$build/gec_1600/layout/stamps/*"]
+
+[[fault]]
+name = "gates_held_open"
+build = "patch -p1 -d build/gec_1600 < tests/faults/gates_held_open.patch"
+command = "make speed_gates"
+says = "never closed while the block was coding"
+needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*"]
+
+[[fault]]
+name = "gates_closed_early"
+build = "patch -p1 -d build/gec_1600 < tests/faults/gates_closed_early.patch"
+command = "make speed_gates"
+says = "where its bank loads"
+needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*"]
