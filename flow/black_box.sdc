@@ -2,9 +2,12 @@
 
 # Clocks
 # The timing model holds the clock tree inside the block, so the clocks
-# start at the block's clock pins.
-create_clock -name clk -period 727 -waveform {0 363.5} [get_ports clk]
-create_clock -name axil_clk -period 1454 -waveform {0 727} [get_ports axil_clk]
+# start at the block's clock pins. The caller may set period(clk) and
+# period(axil_clk) to those of a speed grade; gec's are the default.
+set clk_period [expr {[info exists ::period(clk)] ? $::period(clk) : 727}]
+set axil_period [expr {[info exists ::period(axil_clk)] ? $::period(axil_clk) : 1454}]
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2.0}]] [get_ports clk]
+create_clock -name axil_clk -period $axil_period -waveform [list 0 [expr {$axil_period / 2.0}]] [get_ports axil_clk]
 set_propagated_clock [all_clocks]
 
 set_clock_uncertainty -setup 22 [all_clocks]

@@ -99,6 +99,10 @@ foreach clock {clk axil_clk} {
         puts "check_liberty: FAILED, ${design}_func_$corner.sdc gives no mean arrival of $clock"
         exit 1
     }
+    if {![regexp -line "^create_clock -name $clock -period (\\S+) " $text -> ::period($clock)]} {
+        puts "check_liberty: FAILED, ${design}_func_$corner.sdc gives no period of $clock"
+        exit 1
+    }
 }
 read_sdc flow/black_box.sdc
 set black_box [port_slacks]

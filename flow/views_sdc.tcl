@@ -29,6 +29,17 @@ read_sdc $constraints
 set report [open $reports/views_${mode}_$corner.rpt w]
 set setup [worst_slack -max]
 set hold [worst_slack -min]
+
+# Take functional setup over the paths inside the block, as the check of the
+# written constraints does, since the port paths are listed by group below
+if {$mode eq "func"} {
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+        if {![get_property [get_property $path startpoint] is_port] && ![get_property [get_property $path endpoint] is_port]} {
+            set setup [get_property $path slack]
+            break
+        }
+    }
+}
 puts $report [format "worst setup %.3f hold %.3f" $setup $hold]
 puts [format "views_sdc: worst setup %.3f ps, hold %.3f ps" $setup $hold]
 if {$mode eq "func"} {
