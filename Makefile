@@ -1232,26 +1232,36 @@ $(SPEED_RECOVERED)/final.odb: $(SPEED_STAMPS)/recover
 	ln -f $(SPEED_RECOVERED)/recover.odb $@
 
 # Spare clusters, ties, routing of the tie nets and fill, by the rules of 1.2
+SPEED_SPARES := $(SPEED)/spares
 SPEED_SPARES_FLOW := flow/spares/settings.tcl flow/spares/queries.tcl $(SPEED_FLOW)
 $(SPEED_STAMPS)/spares_place: $(SPEED_RECOVERED)/final.odb FORCE
 	$(call eco_stamp,$(SPEED_RECOVERED)/final.odb flow/spares/place.tcl $(SPEED_SPARES_FLOW))
-$(SPEED)/spares_place.odb: $(SPEED_STAMPS)/spares_place
-	$(call speed_stage,spares_place,SPARES_START_DIR=$(SPEED_RECOVERED),flow/spares/place.tcl)
+$(SPEED_SPARES)/spares_place.odb: $(SPEED_STAMPS)/spares_place
+	@mkdir -p $(SPEED_SPARES)
+	$(call speed_stage,spares_place,RESULTS_DIR=$(SPEED_SPARES) SPARES_START_DIR=$(SPEED_RECOVERED),flow/spares/place.tcl)
 
-$(SPEED_STAMPS)/spares_tie: $(SPEED)/spares_place.odb FORCE
-	$(call eco_stamp,$(SPEED)/spares_place.odb flow/spares/tie.tcl $(SPEED_SPARES_FLOW))
-$(SPEED)/spares_tie.odb: $(SPEED_STAMPS)/spares_tie
-	$(call speed_stage,spares_tie,,flow/spares/tie.tcl)
+$(SPEED_STAMPS)/spares_tie: $(SPEED_SPARES)/spares_place.odb FORCE
+	$(call eco_stamp,$(SPEED_SPARES)/spares_place.odb flow/spares/tie.tcl $(SPEED_SPARES_FLOW))
+$(SPEED_SPARES)/spares_tie.odb: $(SPEED_STAMPS)/spares_tie
+	$(call speed_stage,spares_tie,RESULTS_DIR=$(SPEED_SPARES),flow/spares/tie.tcl)
 
-$(SPEED_STAMPS)/spares_route: $(SPEED)/spares_tie.odb FORCE
-	$(call eco_stamp,$(SPEED)/spares_tie.odb flow/spares/route.tcl $(SPEED_SPARES_FLOW) $(FLOW_TIMING) $(SPEED_SDC))
-$(SPEED)/spares_route.odb: $(SPEED_STAMPS)/spares_route
-	$(call speed_stage,spares_route,,flow/spares/route.tcl)
+$(SPEED_STAMPS)/spares_route: $(SPEED_SPARES)/spares_tie.odb FORCE
+	$(call eco_stamp,$(SPEED_SPARES)/spares_tie.odb flow/spares/route.tcl $(SPEED_SPARES_FLOW) $(FLOW_TIMING) $(SPEED_SDC))
+$(SPEED_SPARES)/spares_route.odb: $(SPEED_STAMPS)/spares_route
+	$(call speed_stage,spares_route,RESULTS_DIR=$(SPEED_SPARES),flow/spares/route.tcl)
 
-$(SPEED_STAMPS)/spares_fill: $(SPEED)/spares_route.odb FORCE
-	$(call eco_stamp,$(SPEED)/spares_route.odb flow/spares/fill.tcl flow/clock_report.tcl $(SPEED_SPARES_FLOW) $(FLOW_TIMING) $(SPEED_SDC))
-$(SPEED)/final.odb: $(SPEED_STAMPS)/spares_fill
-	$(call speed_stage,spares_fill,,flow/spares/fill.tcl)
+$(SPEED_STAMPS)/spares_fill: $(SPEED_SPARES)/spares_route.odb FORCE
+	$(call eco_stamp,$(SPEED_SPARES)/spares_route.odb flow/spares/fill.tcl flow/clock_report.tcl $(SPEED_SPARES_FLOW) $(FLOW_TIMING) $(SPEED_SDC))
+$(SPEED_SPARES)/final.odb: $(SPEED_STAMPS)/spares_fill
+	$(call speed_stage,spares_fill,RESULTS_DIR=$(SPEED_SPARES),flow/spares/fill.tcl)
+
+# Port paths mended on the routed database: cells of a port path that the
+# hand-off model would show below its target move to SLVT of the same
+# footprint, so no wire changes
+$(SPEED_STAMPS)/eco: $(SPEED_SPARES)/final.odb FORCE
+	$(call eco_stamp,$(SPEED_SPARES)/final.odb $(SPEED_SPARES)/final.spef flow/speed/eco.tcl flow/clock_report.tcl $(SPEED_FLOW) $(FLOW_TIMING) $(SPEED_SDC))
+$(SPEED)/final.odb: $(SPEED_STAMPS)/eco
+	$(call speed_stage,eco,ECO_START_DIR=$(SPEED_SPARES),flow/speed/eco.tcl)
 $(SPEED)/final.def $(SPEED)/final.v $(SPEED)/final.spef: $(SPEED)/final.odb
 
 # GDS merge of release 1.5

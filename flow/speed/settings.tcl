@@ -14,3 +14,9 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # Sign-off asks for 10 ps of setup at SS in 1.5, and the recovery keeps 5 ps
 # over that against the timers' difference, as 1.4 did over its 20 ps.
 set recover_setup_target 15.0
+
+# Port path ECO
+# The hand-off timing model carries no clock reconvergence credit, which is
+# worth 6 to 23 ps on the port paths, so each port path must keep 10 ps at
+# SS without it.
+set port_target 10.0

@@ -1,0 +1,158 @@
+# Port path ECO
+
+source flow/settings.tcl
+source flow/queries.tcl
+source flow/summary.tcl
+source flow/clock_report.tcl
+
+proc progress {message} {
+    puts "eco: $message"
+}
+
+# Read the routed block with spares and fill, and its extracted wires
+set start $::env(ECO_START_DIR)
+read_db $start/final.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $start/final.spef
+}
+set block [ord::get_db_block]
+set database [ord::get_db]
+set before_setup [worst_slack -max -corner ss]
+set before_hold [worst_slack -min -corner ff]
+
+# Time the port paths without clock reconvergence credit
+# The hand-off timing model and the written constraints carry no such
+# credit, so a port path that passes on the block alone by the credit shows
+# negative slack to the chip. Each port path must keep its target without it.
+sta::set_crpr_enabled 0
+set ports [concat [get_ports -filter "direction == output"] [get_ports -filter "direction == input"]]
+
+# Return the worst setup path at SS of a port
+proc port_path {port} {
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    lindex [find_timing_paths $side $port -path_delay max -corner ss -group_path_count 1] 0
+}
+
+# Return the ports whose path at SS is below the target, as {slack port}
+proc short_ports {} {
+    global ports port_target
+    set found {}
+    foreach port $ports {
+        if {[get_full_name $port] in {clk axil_clk}} {
+            continue
+        }
+        set path [port_path $port]
+        if {$path ne "" && [get_property $path slack] < $port_target} {
+            lappend found [list [get_property $path slack] [get_full_name $port]]
+        }
+    }
+    return [lsort -real -index 0 $found]
+}
+
+# Return the worst hold slack through the output pins of a cell
+proc cell_hold {name} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set short [short_ports]
+progress "[llength $short] port paths below $port_target ps without reconvergence credit"
+
+# Move every cell of each short path, the launching register included, to
+# SLVT of the same footprint, and keep the move only where the path gains
+# and hold stays above its margin. Clock buffers stay as they are.
+set swapped {}
+foreach entry $short {
+    lassign $entry slack port_name
+    set port [get_ports $port_name]
+    set names {}
+    foreach point [get_property [port_path $port] points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set name [get_full_name [get_property $pin instance]]
+        if {$name ni $names} {
+            lappend names $name
+        }
+    }
+    foreach name $names {
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem vt]} {
+            continue
+        }
+        set twin [$database findMaster ${stem}SL]
+        if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
+            continue
+        }
+        set old [$master getName]
+        set old_slack [get_property [port_path $port] slack]
+        replace_cell $name ${stem}SL
+        if {[get_property [port_path $port] slack] <= $old_slack || [cell_hold $name] < $hold_margin} {
+            replace_cell $name $old
+            continue
+        }
+        dict set swapped $name $old
+    }
+}
+progress "[dict size $swapped] cells moved to SLVT"
+
+# Check the result
+set left [short_ports]
+set report [open $reports/eco.rpt w]
+puts $report "Port path ECO of $start/final.odb"
+puts $report ""
+puts $report "Target: every port path at SS $port_target ps without reconvergence credit"
+puts $report [format "Port paths below the target: %d before, %d after" [llength $short] [llength $left]]
+puts $report ""
+puts $report "Swapped to SLVT"
+dict for {name old} $swapped {
+    puts $report [format "  %-60s %s" [plain_name $name] $old]
+}
+puts $report ""
+puts $report "Port paths left below the target"
+foreach entry $left {
+    lassign $entry slack port_name
+    puts $report [format "  %8.1f ps  %s" $slack $port_name]
+}
+sta::set_crpr_enabled 1
+set after_setup [worst_slack -max -corner ss]
+set after_hold [worst_slack -min -corner ff]
+puts $report ""
+puts $report [format "Worst setup at SS %.1f ps before, %.1f ps after" $before_setup $after_setup]
+puts $report [format "Worst hold at FF %.1f ps before, %.1f ps after" $before_hold $after_hold]
+close $report
+progress [format "worst setup at SS %.1f ps before, %.1f after; hold at FF %.1f before, %.1f after" \
+    $before_setup $after_setup $before_hold $after_hold]
+if {[llength $left] > 0} {
+    error "[llength $left] port paths still below $port_target ps without reconvergence credit, see $reports/eco.rpt"
+}
+if {$after_setup < min($before_setup, $route_setup_margin) || $after_hold < min($before_hold, $hold_margin)} {
+    error "the swaps took setup or hold below the margins"
+}
+
+# Write the final design, then report on its extracted wires
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $results/final.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $results/final.spef
+}
+write_clock_report eco
+write_summary eco
