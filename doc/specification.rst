@@ -1203,6 +1203,208 @@ enable on ``scan_en``, so the flops behind it shift in every chain. The
 lockstep check (``make power_lockstep``) runs 1.3 and 1.4 side by side from
 random stimulus and compares every output in every cycle.
 
+Speed grade of release 1.5
+==========================
+
+Release 1.5 is the function of release 1.4 closed at 1.6 GHz: clk at
+625 ps and axil_clk at 1,250 ps, still divided by two outside the block. It
+keeps the outline, pins and abstract of release 1.0, so it drops into the
+same place in the SoC, and at 160 cycles a symbol it codes 10.0 M symbols/s.
+Its RTL and bench are those of 1.4, built with the same patches. Its
+constraints are ``constraints/gec_1600_func.sdc`` (the functional constraints
+of gec with the two periods changed) and the scan shift constraints of gec.
+The layout is the 1.4 flow with the settings in ``flow/speed/settings.tcl``.
+
+Timing study
+------------
+
+Before any change, the 1.4 RTL was synthesized and placed in the 1.4
+floorplan under the 625 ps constraints, with scan flops, clock gates, OCV
+and uncertainty in (``make speed_study``). The table gives the worst slack
+(ps) and the failing endpoints of each path class at SS, as placed, after
+placement repair, and routed with the clock tree of 1.4 and with that of
+1.5. Port budgets count from the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 16 16
+
+   * - Path class
+     - Placed
+     - Repaired
+     - Routed, 1.4 tree
+     - Routed, 1.5 tree
+   * - Context unit (pair sums, requantizer)
+     - -74.1 (60)
+     - +34.9
+     - -11.7 (18)
+     - +15.9
+   * - Lane accumulate, clear included
+     - -48.9 (52)
+     - +29.7
+     - +28.5
+     - +21.9
+   * - Range coder
+     - -30.6 (7)
+     - +46.3
+     - +42.1
+     - +35.1
+   * - Lane multiply
+     - -25.2 (85)
+     - +29.0
+     - +18.4
+     - +16.2
+   * - Table write and address into the SRAMs
+     - -24.2 (2)
+     - +76.7
+     - -16.8 (12)
+     - +19.3
+   * - Scan and reset ports in functional mode
+     - -23.5 (4)
+     - +41.4
+     - +4.6
+     - +12.2
+   * - Probability unit
+     - -15.1 (2)
+     - +41.8
+     - -7.0 (9)
+     - +32.9
+   * - MAC scheduler
+     - -8.1 (1)
+     - +43.8
+     - +15.9
+     - +48.0
+   * - Hidden layer
+     - +4.9
+     - +31.8
+     - +1.9
+     - +18.6
+   * - ``m_axis_code_tready`` to its 81 endpoints
+     - +7.4
+     - +45.1
+     - +13.1
+     - +11.1
+   * - Activation broadcast
+     - +10.8
+     - +34.0
+     - +47.7
+     - +53.2
+   * - Code stream out
+     - +26.0
+     - +44.0
+     - +45.4
+     - +34.5
+   * - Node queue
+     - +35.3
+     - +53.6
+     - +22.5
+     - +40.7
+   * - Clock-gate enables
+     - +156.4
+     - +164.5
+     - -23.6 (1)
+     - +40.0
+   * - Node stream in and out
+     - +75.9
+     - +136.4
+     - +75.8
+     - +74.9
+   * - AXI4-Lite at 800 MHz, in and out
+     - +210.1
+     - +251.4
+     - +215.4
+     - +218.7
+   * - Weight SRAM read data to the lane weight registers
+     - +323.6
+     - +323.6
+     - +211.8
+     - +295.7
+
+As placed, 213 endpoints fail, in the context adders, the lanes and the
+coder. Placement repair mends all of them (+29.4 ps) by sizing and by moving
+cells to SLVT, which takes the SLVT share from 11.9% to 23.3%. The lane
+cones alone show what SLVT costs there: with every cell in the fan-in of the
+product registers in SLVT, the multiply goes from -25.2 to +4.5 ps and the
+share to 28.8%, and with the accumulate cones too the accumulate reaches
+-8.0 ps at 42.2%. SLVT on whole cones is therefore not a measure; repair
+moves only the cells of failing paths.
+
+Routed with the clock tree of 1.4, the block misses by 23.6 ps on 40
+endpoints. Every one of those paths runs between two branches of the tree:
+the tree ends between 247 and 332 ps, 85 ps of skew, because trunk buffers of
+BUFx4f, which 1.4 allows for its small gated banks, drive the feeds of the
+SRAM clock buffers at 190 ps of slew and the registers below them late. The
+clock-gate enable of the array's context register, the table write into
+weight SRAM 0 (axil_clk to clk, with hold buffers for the SRAM's 50 ps hold
+time), the context requantizer and the probability unit's symbol register
+all lose 60 to 115 ps to skew. With the buffers of 1.0 the tree ends between
+234 and 260 ps with 26 ps of skew, and the routed block passes with
++11.1 ps, before Vt recovery.
+
+Measures
+--------
+
+Each class is fixed at its cause, cheapest first. The study shows no path
+that needs a new register once the clock tree is balanced, so release 1.5
+changes no RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 14 16 20
+
+   * - Measure
+     - What changes
+     - Expected gain
+     - Area and energy
+     - Test
+   * - Clock tree of 1.0
+     - clock buffers from BUFx12f up, as in 1.0, in place of 1.4's
+       BUFx4f up
+     - -23.6 to +11.1 ps routed, skew 85 to 26 ps, latest sink 332 to
+       260 ps
+     - cells 63,333 to 62,746, utilization 66.6 to 66.5% (less hold repair);
+       clock power up (see the record)
+     - sign-off clocks and slack, the fault ``speed_tree_of_1.4``
+   * - Repair and Vt recovery of 1.4
+     - repair moves failing paths to LVT and SLVT; recovery after routing
+       moves cells back to RVT by slack, keeping 15 ps of setup for the
+       10 ps goal, with the slew guard of 1.4
+     - none on slack; recovers leakage and the SLVT share
+     - no area
+     - sign-off slack, equivalence, the project's Vt check
+   * - Constraints of the speed grade
+     - periods of 625 and 1,250 ps, every budget and uncertainty of gec
+       unchanged
+     -
+     -
+     - sign-off sdc, the fault ``speed_constraints_of_1.4``
+   * - Design description of the speed grade
+     - the bench runs at 625 ps
+     -
+     -
+     - the locked bench at 625 ps, the fault ``speed_bench_at_727``
+
+What is not done, and why:
+
+- No register on an SRAM pin and no two-cycle path. The table write into
+  the SRAMs passes at +19.3 ps once the tree is balanced, so no new stage
+  sits beside an SRAM, and no acknowledged table write can be lost at a
+  core reset by one.
+- No skid buffer on the code stream. ``m_axis_code_tready`` reaches its 81
+  endpoints (the 74 load enables, the stall gate and the packet and stall
+  pulses) with +11.1 ps of 238 ps. Its path is the input buffer, the gate
+  with TVALID, one hold buffer and a fanout inverter to the enables, which
+  sit at the east edge beside the pin. The port registers stay within 30 ps
+  of the mean clock arrival, and no branch of the tree is early for them.
+- No lane change. The multiply and the accumulate keep their stages and
+  close with LVT and SLVT within the share (+16.2 and +21.9 ps routed). The
+  slice placement check passes on the netlist, and each weight register is
+  still fed straight from its SRAM's read data.
+- The clock gates stay where placement leaves them. Moving each gate to the
+  middle of its bank before legalization was tried: the latest sink moved
+  from 260 to 269 ps and setup from +11.1 to +7.2 ps, because the tree then
+  balances the short gated branches against longer free ones.
+
 Budgets
 =======
 
