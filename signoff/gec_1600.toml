@@ -132,16 +132,18 @@ built = "$build/gec_1600/views/gec_*.lib"
 patch = "tests/faults/speed_constraints_of_1.4.patch"
 fails = "sdc"
 
+# The layout with the tree of 1.4 is judged as routed, ahead of recovery,
+# spares and the port path ECO, which cannot make its slack positive.
 [[fault]]
 patch = "tests/faults/speed_tree_of_1.4.patch"
-build = "make build/gec_1600/final.def"
+build = "make speed_route && cp build/gec_1600/layout/final.def build/gec_1600/final.def"
 fails = "slack"
 needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*", "$build/gec_1600/layout/synth.v", "$build/gec_1600/layout/synth_stages/*", "$build/gec_1600/layout/stamps/*"]
 
 [[fault]]
-patch = "tests/faults/speed_recover_without_margin.patch"
+patch = "tests/faults/speed_recover_target_negative.patch"
 build = "make build/gec_1600/final.def"
-fails = "goals:setup_slack_func_SS_ns"
+fails = "slack"
 needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*", "$build/gec_1600/layout/synth.v", "$build/gec_1600/layout/synth_stages/*", "$build/gec_1600/layout/stamps/*"]
 
 [[fault]]
