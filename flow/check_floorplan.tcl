@@ -241,6 +241,8 @@ set expected [expr {$lane_count * 96}]
 check slice_sites [expr {$off == 0 && $count == $expected}] "$count of $expected registers listed, $off away from their sites"
 
 # Trace each scan chain from scan_in to scan_out
+# Repair may put buffers or pairs of inverters on a scan path, so the trace
+# passes through both.
 proc loads_through_buffers {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -249,7 +251,7 @@ proc loads_through_buffers {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
+        if {[string match BUF* $master] || [string match INV* $master]} {
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} {
                 lappend found {*}[loads_through_buffers $out]

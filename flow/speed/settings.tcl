@@ -20,3 +20,7 @@ set recover_setup_target 15.0
 # worth 6 to 23 ps on the port paths, so each port path must keep 10 ps at
 # SS without it.
 set port_target 10.0
+
+# Utilization
+# The speed grade may fill the fixed outline to 67%, as its goal allows.
+set utilization_tolerance 0.01
