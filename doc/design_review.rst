@@ -6,7 +6,9 @@ The plan was reviewed twice before design work, each time by reading it
 against the statement of work and working concrete cases through it. Nothing
 was run in either review. Rows 1 to 10 come from the first review and rows 11
 to 16 from the second. Rows 18 to 22 come from a review of the plan of
-release 1.4 (*gec specification*, Power recovery of release 1.4). Every fault below is settled in the plan, and
+release 1.4 (*gec specification*, Power recovery of release 1.4), and rows 23
+to 27 from a review of the plan of release 1.5 (*gec specification*, Speed
+grade of release 1.5). Every fault below is settled in the plan, and
 *gec specification*, *gec interface* and *gec integration notes* describe the
 fixed design. Every bench run named below passes in the sign-off bench check
 recorded in ``runs/``, and the other checks are named with the run that made
@@ -232,3 +234,55 @@ them.
        figures are read then.
      - run 038: 29 of 30 and 19 of 20 by the main bench alone, the same in
        run 043
+   * - 23
+     - 1.4 routes at 66.28% of the core with spares, about 111 um2 under
+       66.5%. A register on each of the 1,760 SRAM input pins takes about
+       640 um2 (67.6%) before any hold buffer, and the die is fixed.
+     - serious
+     - Registers only where a path needs one, each measure with its area,
+       utilization bounded at 67% in the same die. The timing study found no
+       path that needs one once the clock tree is balanced, so 1.5 adds no
+       register.
+     - the timing study (run 046, table write into the SRAMs +19.3 ps routed
+       with the 1.5 tree) and the utilization goal of gec-1600 (run 047,
+       66.69% with spares)
+   * - 24
+     - ``m_axis_code_tready`` bound at +25.9 ps in 1.0 with 340 ps inside the
+       block; with 238 ps at 625 ps it would fall about 78 ps short, and an
+       early clock branch for the output slice is not allowed.
+     - serious
+     - No early branch and no skid buffer. The study measured the port
+       itself: 150 ps from the pin to the load enables, which sit at the east
+       edge, so the port passes at 625 ps. The output registers stay within
+       30 ps of the mean clock arrival.
+     - run 046 (+7.4 ps placed, +11.1 ps routed) and run 047 (the worst
+       ``func`` path of the flow at SS, +11.1 ps; sign-off's port skew
+       check), and the locked bench's back-pressure test at 625 ps
+   * - 25
+     - An LVT base and ungated new registers would use up an energy goal of
+       1.05 times that of 1.4: about 2 mW left at 1.6 GHz against 3.4 mW for
+       1,760 ungated registers.
+     - serious
+     - RVT stays the base and cells move by slack; no new register; the goal
+       is 1.10 times the energy of 1.4 (3,467.8 nJ).
+     - the energy goal of gec-1600 (run 047: 3,230 nJ, RVT 70.8%)
+   * - 26
+     - The lane multiply gave the five worst paths of 1.0, so it would miss
+       by about 50 ps on all 64 lanes at 625 ps, and the proposed fallback
+       (a registered first-row select) is already in every lane.
+     - serious
+     - The study measures both lane classes with SLVT on their cones. Both
+       close with repair's own sizing and Vt moves, so the lanes keep their
+       stages and no fallback is needed.
+     - run 046 (multiply -25.2 ps placed, +4.5 ps with its cones in SLVT at
+       28.8% SLVT, +16.2 ps routed) and run 047 (slice check on the 1.5
+       netlist, worst lane paths at SS)
+   * - 27
+     - A new write-enable stage beside an SRAM, cleared by a core reset one
+       edge after the acknowledge, would leave an OKAY table write without
+       its row.
+     - serious
+     - No stage is added beside an SRAM in 1.5, so the acknowledge and the
+       write keep the timing of 1.4.
+     - the locked bench's core-reset test on the 1.5 RTL and netlist (run
+       047, bench and gate simulation at 625 ps)

@@ -4,9 +4,10 @@ gec integration notes
 
 gec is a flat ASAP7 hard macro of 277.452 x 184.950 um that codes lidar octree
 occupancy bytes into a range-coded stream. It contains eleven SRAM macros and
-runs its core at 1.375 GHz. The node stream enters on the west edge, the code
-stream leaves on the east edge, and AXI4-Lite, the clocks, the resets and scan
-are on the north edge. The ports and registers are specified in
+runs its core at 1.375 GHz, or at 1.6 GHz in the speed grade of release
+1.5. The node stream enters on the west edge, the code stream leaves on the
+east edge, and AXI4-Lite, the clocks, the resets and scan are on the north
+edge. The ports and registers are specified in
 *gec interface*.
 
 The figures below come from release run 018: the routed layout of commit
@@ -14,8 +15,56 @@ The figures below come from release run 018: the routed layout of commit
 with ``--release``. The layout equals that of commit a53a498 (run 011).
 Release 1.1 changes the block by an ECO on that layout, release 1.2 adds
 spare cells to the layout of 1.1, and release 1.3 rewires some of them in
-metal only. The sections Release 1.3, Release 1.2 and Release 1.1 below give
-what each changes for you.
+metal only. Release 1.4 lays the block out again with less power, and
+release 1.5 is its 1.6 GHz speed grade. The sections below give what each
+changes for you.
+
+Release 1.5
+===========
+
+Release 1.5 is the 1.6 GHz speed grade: the function of release 1.4 closed
+with clk at 625 ps and axil_clk at 1,250 ps (800 MHz), still clk divided by
+two outside the block and synchronous to it. It fits the place of 1.0 to
+1.4 in the SoC.
+
+What stays as it was in release 1.4:
+
+* the pins, the outline and the power grid, so the abstract LEF of 1.5 is
+  byte for byte ``views/gec.lef``;
+* the RTL, the function, the register map and the reset minimums in clock
+  cycles (16 clk cycles for ``rst_n``, 8 axil_clk cycles for
+  ``s_axil_aresetn``, which at the new clocks are 10.0 ns each);
+* the throughput of 160 clk cycles a symbol, which at 1.6 GHz is 10.0 M
+  symbols/s against 8.6 M;
+* the port budgets, counted from the mean clock arrival at the block's
+  registers: 290 ps on the node stream, 365 ps on the code stream, 800 ps on
+  AXI4-Lite against axil_clk, 365 ps on the other ports.
+
+What changes:
+
+* Clocks. Drive clk at 625 ps and axil_clk at 1,250 ps, with the same
+  uncertainty. Inside the block the budgets leave 313 ps for the node
+  stream, 238 ps for the code stream and 428 ps for AXI4-Lite.
+* Clock latency. The tree is built from BUFx12f up again, as in 1.0 to 1.3,
+  and ends between 234 and 260 ps at SS and between 140 and 162 ps at FF
+  (1.4: 233 to 336 ps and 140 to 181 ps).
+* The Liberty models, in ``views/1.5``, have the same arcs as 1.4. At SS,
+  clk-to-output of the code stream is 331 to 372 ps (1.4: 375 to 446 ps),
+  of ``s_axis_node_tready`` 387 to 396 ps (479 to 483 ps), and the node
+  stream's inputs need 4 to 38 ps more setup than in 1.4. Timed with these
+  models and the budgets above, the code-stream outputs keep +8.9 ps and the
+  scan outputs +6.0 ps at SS. The models carry no clock reconvergence
+  credit, so the flat sign-off timing of the block reads more.
+* Power for your budget (sign-off power check at TT, workload activity,
+  SRAM share an estimate). Over the coding phase of the workload the block
+  takes 132.05 mW at 1.6 GHz, 40.18 mW of it in the standard cells (1.4 at
+  1.375 GHz: 118.93 and 33.71 mW). The workload's coding phase takes
+  80,405 ns against 93,527 ns, so its energy falls from 11,123 to 10,617 nJ;
+  the standard cells' share rises from 3,153 to 3,230 nJ.
+* Static drop: 1.46% on VDD and 1.83% on VSS, against 0.98% and 1.47%.
+* Scan: 16 chains, 14 of 843 flops, one of 836 and the axil_clk chain of
+  460, as in 1.4. Shift stays at 100 MHz.
+* The spare cells: placed by the rules of release 1.2 on the new placement.
 
 Release 1.4
 ===========

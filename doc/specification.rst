@@ -1371,7 +1371,16 @@ changes no RTL.
        10 ps goal, with the slew guard of 1.4
      - none on slack; recovers leakage and the SLVT share
      - no area
-     - sign-off slack, equivalence, the project's Vt check
+     - sign-off slack, equivalence, the project's Vt check, the fault
+       ``speed_recover_target_negative``
+   * - Port path ECO on the routed database
+     - every port path must keep 10 ps at SS without clock reconvergence
+       credit, which the hand-off models do not carry; cells of a short path
+       move to SLVT of the same footprint, so no wire changes
+     - model slack of the code stream from -3.8 to +8.9 ps, of the scan
+       outputs from -4.3 to +6.0 ps
+     - 37 cells to SLVT, no area
+     - the view checks of 1.5 (``make speed_views_check``)
    * - Constraints of the speed grade
      - periods of 625 and 1,250 ps, every budget and uncertainty of gec
        unchanged
@@ -1379,10 +1388,26 @@ changes no RTL.
      -
      - sign-off sdc, the fault ``speed_constraints_of_1.4``
    * - Design description of the speed grade
-     - the bench runs at 625 ps
+     - the bench runs at 625 ps and axil_clk at 1,250 ps
      -
      -
-     - the locked bench at 625 ps, the fault ``speed_bench_at_727``
+     - the locked bench at 625 ps on the RTL and the netlist
+
+Area and energy. The core is 49,336 um2, so the goal of 67% leaves
+360 um2 above the 66.27% of 1.4. Release 1.5 uses 207 um2 of it (66.69%
+with spares), mostly in larger clock buffers and the hold repair of the new
+tree. The energy goal is 3,467.8 nJ over the 128,648 cycles of the coding
+window, 26.96 pJ a cycle against 24.51 pJ for 1.4. Release 1.5 takes
+25.11 pJ a cycle: flops 13.14 pJ (1.4: 12.96), the clock tree 4.39 pJ
+(4.18), other cells 7.57 pJ (7.37). The buffers of 1.0 cost about 0.2 pJ a
+cycle in the tree, and the flops and other cells about 0.2 pJ each; a
+breakdown by unit was not made for 1.5.
+
+Budgets at 625 ps. The node stream keeps 625 - 290 - 22 = 313 ps inside the
+block, the code stream 238 ps, AXI4-Lite 1,250 - 800 - 22 = 428 ps and the
+other ports 238 ps. An SRAM read leaves 625 - 22 - 240 - 25 = 338 ps for the
+wire to its register. Paths between the clocks are single-cycle 625 ps paths
+with 42 ps of setup uncertainty.
 
 What is not done, and why:
 

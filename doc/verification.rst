@@ -376,6 +376,53 @@ cycles on which it passes an edge, from the load-share probe on the RTL. Most
 of the new gates pass an edge on 0.1% to 1.2% of coding cycles, so a gate
 held open would show there as a share near 100%, but nothing fails on it.
 
+Release 1.5
+===========
+
+Release 1.5 has the RTL and the locked bench of release 1.4, timed at 625 ps
+(*gec specification*, Speed grade of release 1.5). Its design description
+runs every bench test at 0.625 ns on clk and 1.25 ns on axil_clk, so the main
+bench's runs on the RTL and, in gate simulation, on the routed netlist, the
+reset tests at their published minimums and the workload's 160 cycles a
+symbol are those of the speed grade.
+
+The clock-gate bench ``tests/gec_gates_tb.sv`` follows all 39 gates of 1.4
+and 1.5, where ``tests/gec_gate_tb.sv`` follows the 7 of 1.0. It binds a
+probe to every ICG cell and every SRAM macro, so it runs on the flattened
+copy of the RTL that the mutant check builds, and derives each bank's load
+edges from the SRAM reads, the ports and the RTL's latencies. For every gate
+of its table it checks that the gate closes while the block codes and
+passes at least one edge, and that it passes an edge on every clk edge on
+which its bank loads. A gate that is in the RTL and not in the table, or a
+table row that matches no gate, fails the run. Its workload loads the
+tables, codes one subtree from idle, three back to back and one behind a
+held code stream of 900 cycles, then resets the core in mid-traffic and
+starts again (39,741 edges, about 1.5 s). It is an extra bench of gec-power
+and gec-1600, and ``make power_gates`` and ``make speed_gates`` run it.
+
+The faults of release 1.5 are ``[[fault]]`` entries of its configuration.
+The speed change lies in the constraints, the clock tree and the recovery,
+so three faults damage those, and two damage a gate of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - ``speed_constraints_of_1.4``, the functional constraints keep the
+       periods of 727 and 1,454 ps
+     - the sign-off sdc check
+   * - ``speed_tree_of_1.4``, the clock buffers of 1.4, from BUFx4f up
+     - the sign-off slack check on the routed layout
+   * - ``speed_recover_target_negative``, the recovery's setup target of
+       -15 ps in place of 15
+     - the sign-off slack check on the recovered layout
+   * - ``gates_held_open``, the gate of the context element sums held open
+     - the clock-gate bench (``make speed_gates``)
+   * - ``gates_closed_early``, the gate of the hidden requantizer closes at
+       its last load
+     - the clock-gate bench
+
 Known weaknesses
 ================
 
@@ -410,10 +457,18 @@ Known weaknesses
 * Each FREEZE edge is checked with one placement of events on each side.
   A copy of the RTL in which FREEZE acts one cycle late is caught; one in
   which it acts one cycle early was not run.
-* The clock-gate bench follows the seven gates of release 1.0 only. The 32
-  gates of release 1.4 are checked at the ports, by the main bench and the
-  lockstep check, so a new gate held open, which changes only power, passes
-  every test. The power breakdown shows it as a higher enabled share.
+* The clock-gate bench of releases 1.4 and 1.5 times each bank's loads only
+  where it can derive them from SRAM reads and ports. The output staging's
+  spare and pack loads are timed only for pushes into a free port, the other
+  pack loads are counted between two timed pushes, and the lane groups,
+  drain chains and coder follow the windows of 1.0 rather than every
+  internal load condition. Its node queue model needs root bytes that are
+  not zero and drives no null beat, excess byte, overflow or missing entry,
+  and it assumes L = 64. A gate that passes more edges than its bank needs
+  is caught only if it never closes.
+* The clock-gate bench of 1.0 fails in the four-state simulator, since it
+  writes no tables and unknowns reach the coder. It passes in the sign-off
+  command's two-state runs, where it is used.
 * The lockstep check compares the ports of two RTL copies only. It does not
   run on the netlist, and its random subtrees never reach a level of more
   than 2048 entries, so STATUS never shows OVERFLOW in it. The main bench's

@@ -509,3 +509,27 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 
      - 
+   * - 046
+     - working tree of 493da76
+     - timing study of the 1.4 RTL at 625 ps (``make speed_study``):
+       placed, repaired, routed with the tree of 1.4 and with that of 1.0,
+       and four tree trials to detailed routing
+     - -74.1 placed, +29.4 repaired, -23.6 routed (1.4 tree), +11.1 routed
+       (1.0 tree)
+     - -2,548 placed, -254 routed (1.4 tree)
+     - +30.6 / +12.4 (1.4 tree), +32.0 / +13.1 (1.0 tree)
+     - 0
+     - 0 router
+     - 63,333 (1.4 tree), 62,746 (1.0 tree)
+     - 9,953 cells (1.0 tree)
+   * - 047
+     - working tree of c0db9ef
+     - release 1.5: layout with recovery, spares and the port path ECO, and
+       the whole sign-off run of gec-1600 with --record
+     - +13.8 (sign-off)
+     - 0
+     - +33.2 / +13.0
+     - 0
+     - 0 router, 0 beyond stock (sampled)
+     - 63,502
+     - 10,044 cells

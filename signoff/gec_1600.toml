@@ -140,9 +140,11 @@ build = "make speed_route && cp build/gec_1600/layout/final.def build/gec_1600/f
 fails = "slack"
 needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*", "$build/gec_1600/layout/synth.v", "$build/gec_1600/layout/synth_stages/*", "$build/gec_1600/layout/stamps/*"]
 
+# The recovered layout is judged with its spares, ahead of the port path
+# ECO, which stops on the short port paths that such a recovery leaves.
 [[fault]]
 patch = "tests/faults/speed_recover_target_negative.patch"
-build = "make build/gec_1600/final.def"
+build = "make build/gec_1600/spares/final.odb && cp build/gec_1600/spares/final.def build/gec_1600/final.def"
 fails = "slack"
 needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*", "$build/gec_1600/layout/synth.v", "$build/gec_1600/layout/synth_stages/*", "$build/gec_1600/layout/stamps/*"]
 
