@@ -1325,6 +1325,22 @@ $(SPEED_STUDY)/reports/study.rpt: $(SPEED_STUDY)/stamps/study
 	cat $(SPEED_STUDY)/reports/study_{placed,repaired,routed,speed}.rpt > $@
 speed_study: $(SPEED_STUDY)/reports/study.rpt
 
+# Worst setup path at SS and hold path at FF of each path class, for the
+# routed 1.5 and, beside it, the routed 1.4 under its own constraints
+.PHONY: speed_classes
+SPEED_CLASSES_RUN = RELEASE_SETTINGS=$(SPEED_SETTINGS) RESULTS_DIR=$(SPEED) REPORTS_DIR=$(SPEED_REPORTS) $(PNR_RUN) flow/speed/study.tcl
+speed_classes: $(SPEED)/final.odb $(POWER)/final.odb
+	@for check in ss:max ff:min; do \
+	    corner=$${check%:*}; delay=$${check#*:}; \
+	    echo "== speed classes, 1.5 $$corner $$delay"; \
+	    STUDY_DB=$(SPEED)/final.odb STUDY_SPEF=$(SPEED)/final.spef STUDY_CORNER=$$corner STUDY_DELAY=$$delay SDC_FILE=$(SPEED_SDC) \
+	        STUDY_REPORT=$(SPEED_REPORTS)/classes_1.5_$$corner.rpt $(SPEED_CLASSES_RUN) > $(SPEED_LOGS)/classes_1.5_$$corner.log 2>&1 || exit 1; \
+	    echo "== speed classes, 1.4 $$corner $$delay"; \
+	    STUDY_DB=$(POWER)/final.odb STUDY_SPEF=$(POWER)/final.spef STUDY_CORNER=$$corner STUDY_DELAY=$$delay SDC_FILE=constraints/gec_func.sdc \
+	        STUDY_REPORT=$(SPEED_REPORTS)/classes_1.4_$$corner.rpt $(SPEED_CLASSES_RUN) > $(SPEED_LOGS)/classes_1.4_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(SPEED_REPORTS)/classes_1.5_ss.rpt $(SPEED_REPORTS)/classes_1.5_ff.rpt $(SPEED_REPORTS)/classes_1.4_ss.rpt $(SPEED_REPORTS)/classes_1.4_ff.rpt > $(SPEED_REPORTS)/classes.rpt
+
 endif
 
 # Checks and views of release 1.5

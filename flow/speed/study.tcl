@@ -3,8 +3,17 @@
 source flow/settings.tcl
 source flow/queries.tcl
 
-# Load the slow corner only, as the sign-off timing does
-set corners [dict create ss [dict get $corners ss]]
+# Load one corner only, as the sign-off timing does: setup at the slow
+# corner unless STUDY_CORNER and STUDY_DELAY ask for hold at the fast one
+set corner ss
+if {[info exists ::env(STUDY_CORNER)]} {
+    set corner $::env(STUDY_CORNER)
+}
+set delay max
+if {[info exists ::env(STUDY_DELAY)]} {
+    set delay $::env(STUDY_DELAY)
+}
+set corners [dict create $corner [dict get $corners $corner]]
 read_db $::env(STUDY_DB)
 source flow/corners.tcl
 set extracted [info exists ::env(STUDY_SPEF)]
@@ -17,7 +26,7 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
     source $::env(LAYOUT_HOOK)
 }
 if {$extracted} {
-    read_spef -corner ss $::env(STUDY_SPEF)
+    read_spef -corner $corner $::env(STUDY_SPEF)
 } else {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     estimate_parasitics -placement
@@ -70,8 +79,9 @@ proc class_of {start end} {
 # Collect the worst path of every endpoint below the bound, by class
 # The bound is a whole period, so every class shows its worst slack.
 proc measure {} {
+    global delay
     set table {}
-    set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 625 -sort_by_slack]
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 625 -sort_by_slack]
     foreach path $paths {
         set slack [expr {[get_property $path slack] * 1.0}]
         set start [plain_name [get_full_name [get_property $path startpoint]]]
@@ -157,7 +167,7 @@ proc cone_to_slvt {pins} {
 }
 
 set report [open $::env(STUDY_REPORT) w]
-puts $report "Timing study at SS, [expr {$extracted ? "extracted wires" : "placement estimate"}], [file tail $::env(SDC_FILE)]"
+puts $report "Timing study, [dict get {max setup min hold} $delay] at [string toupper $corner], [expr {$extracted ? "extracted wires" : "placement estimate"}], [file tail $::env(SDC_FILE)]"
 lassign [slvt_share] cells slvt share
 puts $report [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt $share]
 puts $report ""
