@@ -86,8 +86,13 @@ at SS on the routed layout), and ``gates_held_open`` and
 ``speed_recover_target_negative`` stopped in the port path ECO, whose own
 check refused the short port paths that the recovery had left, and a build
 that stops is no catch. That fault is now judged on the recovered layout
-with its spares, ahead of the ECO, where its slack falls below zero
-(FAULTS_AGAIN).
+with its spares, ahead of the ECO, where its slack falls below zero. The
+faults check then ran alone on bf43949 (``--only faults``, 1,855 s beside
+the release run) and caught all five; the recovery fault read -15.8 ps of
+setup::
+
+    PASS  faults       5 of 5 items passed, 1855 s
+    figures: period_ns=0.625 setup_slack_ns=-0.015849 hold_slack_ns=0.012635
 
 Release 1.4 against release 1.5
 ===============================

@@ -533,3 +533,16 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router, 0 beyond stock (sampled)
      - 63,502
      - 10,044 cells
+   * - 049
+     - clean clone of bf43949
+     - CI of release 1.5 beside release run 048 and a faults run: layout,
+       early check, sign-off CI checks (19 passed, no pending row), short
+       checks, clock-gate bench, lockstep; passed in 1,361 s; final DEF of
+       1.5 equal to run 047's
+     - +11.1 (flow)
+     - 0
+     - 
+     - 0
+     - 0 router
+     - 63,502
+     - 
