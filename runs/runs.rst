@@ -546,3 +546,15 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 63,502
      - 
+   * - 048
+     - clean clone of bf43949
+     - release 1.5: make signoff --release over six releases (gec-1600
+       faults could not run, disk full), then gec-1600 --release again in
+       the same clone: SIGNOFF PASS on all six configurations
+     - +13.8 (1.5)
+     - 0
+     - +33.2 / +13.0 (1.5)
+     - 0
+     - 0 router
+     - 63,502 (1.5)
+     - 
