@@ -62,6 +62,7 @@ module gec (
 
     // Configuration and status
     wire         cfg_enable;
+    wire         cfg_freeze;
     wire [4:0]   cfg_ctx_shift;
     wire [4:0]   cfg_hidden_shift;
     wire [4:0]   cfg_logit_shift;
@@ -80,6 +81,7 @@ module gec (
     wire [31:0]  node_bytes;
     wire [31:0]  code_bytes;
     wire [31:0]  code_packets;
+    wire [31:0]  code_stalls;
 
     gec_axil_regs u_regs (
         .axil_clk             (axil_clk),
@@ -108,7 +110,9 @@ module gec (
         .node_bytes           (node_bytes),
         .code_bytes           (code_bytes),
         .code_packets         (code_packets),
+        .code_stalls          (code_stalls),
         .cfg_enable           (cfg_enable),
+        .cfg_freeze           (cfg_freeze),
         .cfg_ctx_shift        (cfg_ctx_shift),
         .cfg_hidden_shift     (cfg_hidden_shift),
         .cfg_logit_shift      (cfg_logit_shift),
@@ -136,6 +140,7 @@ module gec (
     wire         node_byte_pulse;
     wire [3:0]   code_bytes_pulse;
     wire         code_packet_pulse;
+    wire         code_stall_pulse;
     wire         subtree_open;
     wire         input_idle;
     wire         nodeq_idle;
@@ -149,6 +154,7 @@ module gec (
         .core_rst_n           (core_rst_n),
         .axil_rst_n           (axil_rst_n),
         .cfg_enable           (cfg_enable),
+        .cfg_freeze           (cfg_freeze),
         .cfg_ctx_shift        (cfg_ctx_shift),
         .cfg_hidden_shift     (cfg_hidden_shift),
         .cfg_logit_shift      (cfg_logit_shift),
@@ -165,6 +171,7 @@ module gec (
         .node_byte_count      ({2'b00, node_byte_pulse}),
         .code_bytes_pulse     (code_bytes_pulse),
         .code_packet_pulse    (code_packet_pulse),
+        .code_stall_pulse     (code_stall_pulse),
         .subtree_open         (subtree_open),
         .input_idle           (input_idle),
         .nodeq_idle           (nodeq_idle),
@@ -185,7 +192,8 @@ module gec (
         .err_sticky           (err_sticky),
         .node_bytes           (node_bytes),
         .code_bytes           (code_bytes),
-        .code_packets         (code_packets)
+        .code_packets         (code_packets),
+        .code_stalls          (code_stalls)
     );
 
     // Node stream
@@ -197,6 +205,7 @@ module gec (
     gec_node_input u_input (
         .clk                (clk),
         .core_rst_n         (core_rst_n),
+        .scan_en            (scan_en),
         .s_axis_node_tdata  (s_axis_node_tdata),
         .s_axis_node_tkeep  (s_axis_node_tkeep),
         .s_axis_node_tlast  (s_axis_node_tlast),
@@ -225,6 +234,7 @@ module gec (
     gec_node_queue u_nodeq (
         .clk              (clk),
         .core_rst_n       (core_rst_n),
+        .scan_en          (scan_en),
         .byte_valid       (byte_valid),
         .byte_ready       (byte_ready),
         .byte_data        (byte_data),
@@ -253,6 +263,7 @@ module gec (
     gec_context u_context (
         .clk              (clk),
         .core_rst_n       (core_rst_n),
+        .scan_en          (scan_en),
         .node_valid       (node_valid),
         .node_ready       (node_ready),
         .node_symbol      (node_symbol),
@@ -345,6 +356,7 @@ module gec (
     gec_code_output u_output (
         .clk                (clk),
         .core_rst_n         (core_rst_n),
+        .scan_en            (scan_en),
         .code_valid         (code_valid),
         .code_ready         (code_ready),
         .code_byte          (code_byte),
@@ -356,6 +368,7 @@ module gec (
         .m_axis_code_tready (m_axis_code_tready),
         .code_bytes_pulse   (code_bytes_pulse),
         .code_packet_pulse  (code_packet_pulse),
+        .code_stall_pulse   (code_stall_pulse),
         .out_idle           (out_idle)
     );
 

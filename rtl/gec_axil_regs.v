@@ -29,8 +29,10 @@ module gec_axil_regs (
     input  wire [31:0]  node_bytes,
     input  wire [31:0]  code_bytes,
     input  wire [31:0]  code_packets,
+    input  wire [31:0]  code_stalls,
 
     output wire         cfg_enable,
+    output wire         cfg_freeze,
     output wire [4:0]   cfg_ctx_shift,
     output wire [4:0]   cfg_hidden_shift,
     output wire [4:0]   cfg_logit_shift,
@@ -58,6 +60,7 @@ module gec_axil_regs (
     localparam [2:0] INDEX_NODE_BYTES   = 3'd4;
     localparam [2:0] INDEX_CODE_BYTES   = 3'd5;
     localparam [2:0] INDEX_CODE_PACKETS = 3'd6;
+    localparam [2:0] INDEX_CODE_STALLS  = 3'd7;
 
     // Capture the port inputs
     // The valid and payload inputs go into registers with no logic in front,
@@ -146,7 +149,7 @@ module gec_axil_regs (
     wire       write_ctrl = write_register_page & (write_addr[4:2] == INDEX_CTRL);
     wire       write_status = write_register_page & (write_addr[4:2] == INDEX_STATUS);
     wire       write_shifts = write_register_page & (write_addr[4:2] == INDEX_SHIFTS);
-    wire       write_read_only = write_register_page & ((write_addr[4:2] == INDEX_ID) | (write_addr[4:2] == INDEX_NODE_BYTES) | (write_addr[4:2] == INDEX_CODE_BYTES) | (write_addr[4:2] == INDEX_CODE_PACKETS));
+    wire       write_read_only = write_register_page & ((write_addr[4:2] == INDEX_ID) | (write_addr[4:2] == INDEX_NODE_BYTES) | (write_addr[4:2] == INDEX_CODE_BYTES) | (write_addr[4:2] == INDEX_CODE_PACKETS) | (write_addr[4:2] == INDEX_CODE_STALLS));
 
     // Decode the table windows
     reg       table_hit;
@@ -195,6 +198,7 @@ module gec_axil_regs (
 
     // Accept or refuse the write
     reg  cfg_enable_q;
+    reg  cfg_freeze_q;
     reg  waiting_q;
 
     wire table_open = core_rst_n & ~cfg_enable_q & ~core_running & core_idle;
@@ -313,13 +317,15 @@ module gec_axil_regs (
     wire ctrl_load = write_exec & write_ctrl & write_strb[0];
     wire shifts_load = write_exec & write_shifts;
 
-    // Hold ENABLE at 0 while the core is in reset, so a core reset alone
-    // leaves the encoder disabled.
+    // Hold ENABLE and FREEZE at 0 while the core is in reset, so a core reset
+    // alone leaves the encoder disabled and the counters free.
     always @(posedge axil_clk) begin
         if (!axil_rst_n || !core_rst_n) begin
             cfg_enable_q <= 1'b0;
+            cfg_freeze_q <= 1'b0;
         end else if (ctrl_load) begin
             cfg_enable_q <= write_data[0];
+            cfg_freeze_q <= write_data[1];
         end
     end
 
@@ -360,7 +366,7 @@ module gec_axil_regs (
                     read_okay = 1'b1;
                 end
                 INDEX_CTRL: begin
-                    read_data = {31'd0, cfg_enable_q & core_rst_n};
+                    read_data = {30'd0, cfg_freeze_q & core_rst_n, cfg_enable_q & core_rst_n};
                     read_okay = 1'b1;
                 end
                 INDEX_STATUS: begin
@@ -383,8 +389,9 @@ module gec_axil_regs (
                     read_data = code_packets;
                     read_okay = core_rst_n;
                 end
-                default: begin
-                    read_okay = 1'b0;
+                INDEX_CODE_STALLS: begin
+                    read_data = code_stalls;
+                    read_okay = core_rst_n;
                 end
             endcase
         end
@@ -442,6 +449,7 @@ module gec_axil_regs (
     assign s_axil_rdata = rdata_q;
 
     assign cfg_enable = cfg_enable_q;
+    assign cfg_freeze = cfg_freeze_q;
     assign cfg_ctx_shift = ctx_shift_q;
     assign cfg_hidden_shift = hidden_shift_q;
     assign cfg_logit_shift = logit_shift_q;

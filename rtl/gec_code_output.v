@@ -3,6 +3,7 @@
 module gec_code_output (
     input  wire        clk,
     input  wire        core_rst_n,
+    input  wire        scan_en,
 
     input  wire        code_valid,
     output wire        code_ready,
@@ -17,6 +18,7 @@ module gec_code_output (
 
     output wire [3:0]  code_bytes_pulse,
     output wire        code_packet_pulse,
+    output wire        code_stall_pulse,
     output wire        out_idle
 );
 
@@ -44,12 +46,22 @@ module gec_code_output (
 
     assign code_ready = ~pack_full_q | ~spare_valid_q;
 
+    // Clock the byte lanes only when a code byte is taken
+    wire pack_clk;
+
+    gec_clock_gate u_pack_gate (
+        .clk         (clk),
+        .enable      (take | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pack_clk)
+    );
+
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
             wire write = take & (pack_lane_q == lane);
 
-            always @(posedge clk) begin
+            always @(posedge pack_clk) begin
                 if (write) begin
                     pack_data_q[8*lane+7:8*lane] <= code_byte;
                 end
@@ -86,12 +98,19 @@ module gec_code_output (
     // and the transfer counts. Everything upstream sees registers alone.
     wire port_free = ~port_valid_q | m_axis_code_tready;
 
-    always @(posedge clk) begin
-        if (push) begin
-            spare_data_q <= pack_data_q;
-            spare_keep_q <= pack_keep_q;
-            spare_last_q <= pack_last_q;
-        end
+    wire spare_clk;
+
+    gec_clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (push | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clk)
+    );
+
+    always @(posedge spare_clk) begin
+        spare_data_q <= pack_data_q;
+        spare_keep_q <= pack_keep_q;
+        spare_last_q <= pack_last_q;
     end
 
     // Leave TKEEP and TLAST without a reset to keep the TREADY path short.
@@ -122,7 +141,7 @@ module gec_code_output (
     assign m_axis_code_tlast = port_last_q;
     assign m_axis_code_tvalid = port_valid_q;
 
-    // Count transferred bytes and packets
+    // Count transferred bytes, packets and stalls
     wire [3:0] port_bytes = port_keep_q[7] ? 4'd8 :
                             port_keep_q[6] ? 4'd7 :
                             port_keep_q[5] ? 4'd6 :
@@ -146,8 +165,20 @@ module gec_code_output (
         end
     end
 
+    // Register the stall on its own, so that TREADY gains one flop's load
+    reg stall_pulse_q;
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            stall_pulse_q <= 1'b0;
+        end else begin
+            stall_pulse_q <= port_valid_q & ~m_axis_code_tready;
+        end
+    end
+
     assign code_bytes_pulse = bytes_pulse_q;
     assign code_packet_pulse = packet_pulse_q;
+    assign code_stall_pulse = stall_pulse_q;
     assign out_idle = ~port_valid_q & ~spare_valid_q & ~pack_full_q & ~(|pack_keep_q) & ~(|bytes_pulse_q);
 
 endmodule

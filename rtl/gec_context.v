@@ -3,6 +3,7 @@
 module gec_context (
     input  wire         clk,
     input  wire         core_rst_n,
+    input  wire         scan_en,
 
     input  wire         node_valid,
     input  wire [7:0]   node_symbol,
@@ -72,9 +73,19 @@ module gec_context (
         end
     end
 
+    // Run the symbol chain only while a node enters or is in flight
+    wire symbol_clk;
+
+    gec_clock_gate u_symbol_gate (
+        .clk         (clk),
+        .enable      (node_take | (|stage_valid_q[STAGES-2:0]) | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (symbol_clk)
+    );
+
     integer stage;
 
-    always @(posedge clk) begin
+    always @(posedge symbol_clk) begin
         stage_symbol_q[0] <= {node_last, node_symbol};
         for (stage = 1; stage < STAGES; stage = stage + 1) begin
             stage_symbol_q[stage] <= stage_symbol_q[stage-1];
@@ -86,14 +97,20 @@ module gec_context (
     reg [7:0] grandparent_index_q;
     reg [7:0] sibling_index_q;
     reg [5:0] octdepth_index_q;
+    wire      index_clk;
 
-    always @(posedge clk) begin
-        if (node_take) begin
-            parent_index_q <= node_parent;
-            grandparent_index_q <= node_grandparent;
-            sibling_index_q <= node_sibling;
-            octdepth_index_q <= node_octdepth;
-        end
+    gec_clock_gate u_index_gate (
+        .clk         (clk),
+        .enable      (node_take | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (index_clk)
+    );
+
+    always @(posedge index_clk) begin
+        parent_index_q <= node_parent;
+        grandparent_index_q <= node_grandparent;
+        sibling_index_q <= node_sibling;
+        octdepth_index_q <= node_octdepth;
     end
 
     // Embedding tables, written from the table bus while the encoder is stopped
@@ -139,16 +156,58 @@ module gec_context (
         .rdata (octdepth_rdata)
     );
 
-    // Capture the rows every cycle with no load enable, since only the cycle after a read is used
+    // Capture each row on the cycle after its read, with one gate beside each memory
+    wire        row_load = stage_valid_q[1] | ~core_rst_n;
+    wire        parent_row_clk;
+    wire        grandparent_row_clk;
+    wire        sibling_row_clk;
+    wire        octdepth_row_clk;
     reg [255:0] parent_row_q;
     reg [255:0] grandparent_row_q;
     reg [255:0] sibling_row_q;
     reg [255:0] octdepth_row_q;
 
-    always @(posedge clk) begin
+    gec_clock_gate u_parent_row_gate (
+        .clk         (clk),
+        .enable      (row_load),
+        .test_enable (scan_en),
+        .gated_clk   (parent_row_clk)
+    );
+
+    gec_clock_gate u_grandparent_row_gate (
+        .clk         (clk),
+        .enable      (row_load),
+        .test_enable (scan_en),
+        .gated_clk   (grandparent_row_clk)
+    );
+
+    gec_clock_gate u_sibling_row_gate (
+        .clk         (clk),
+        .enable      (row_load),
+        .test_enable (scan_en),
+        .gated_clk   (sibling_row_clk)
+    );
+
+    gec_clock_gate u_octdepth_row_gate (
+        .clk         (clk),
+        .enable      (row_load),
+        .test_enable (scan_en),
+        .gated_clk   (octdepth_row_clk)
+    );
+
+    always @(posedge parent_row_clk) begin
         parent_row_q <= parent_rdata;
+    end
+
+    always @(posedge grandparent_row_clk) begin
         grandparent_row_q <= grandparent_rdata;
+    end
+
+    always @(posedge sibling_row_clk) begin
         sibling_row_q <= sibling_rdata;
+    end
+
+    always @(posedge octdepth_row_clk) begin
         octdepth_row_q <= octdepth_rdata;
     end
 
@@ -159,6 +218,41 @@ module gec_context (
     always @(posedge clk) begin
         ctx_shift_q <= run_ctx_shift;
     end
+
+    // Step each element stage only when a node is in it. The requantizer's two
+    // stages share one gate that opens for both cycles of a node.
+    wire pair_first_clk;
+    wire pair_second_clk;
+    wire sum_clk;
+    wire requant_clk;
+
+    gec_clock_gate u_pair_first_gate (
+        .clk         (clk),
+        .enable      (stage_valid_q[2] | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pair_first_clk)
+    );
+
+    gec_clock_gate u_pair_second_gate (
+        .clk         (clk),
+        .enable      (stage_valid_q[2] | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pair_second_clk)
+    );
+
+    gec_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (stage_valid_q[3] | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    gec_clock_gate u_requant_gate (
+        .clk         (clk),
+        .enable      (stage_valid_q[4] | stage_valid_q[5] | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (requant_clk)
+    );
 
     // Add the four rows and requantize each element
     wire [255:0] context_result;
@@ -176,16 +270,22 @@ module gec_context (
             reg  [9:0] sum_q;
 
             // Add in pairs first, since the four rows come from SRAMs far apart
-            always @(posedge clk) begin
+            always @(posedge pair_first_clk) begin
                 pair_first_q <= {parent_value[7], parent_value} + {grandparent_value[7], grandparent_value};
+            end
+
+            always @(posedge pair_second_clk) begin
                 pair_second_q <= {sibling_value[7], sibling_value} + {octdepth_value[7], octdepth_value};
+            end
+
+            always @(posedge sum_clk) begin
                 sum_q <= {pair_first_q[8], pair_first_q} + {pair_second_q[8], pair_second_q};
             end
 
             gec_requant #(
                 .WIDTH (10)
             ) u_requant (
-                .clk    (clk),
+                .clk    (requant_clk),
                 .enable (1'b1),
                 .value  (sum_q),
                 .shift  (ctx_shift_q),
@@ -201,10 +301,12 @@ module gec_context (
 
     gec_fifo #(
         .WIDTH      (256),
-        .DEPTH_BITS (1)
+        .DEPTH_BITS (1),
+        .GATED      (1)
     ) u_context_fifo (
         .clk        (clk),
         .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
         .push       (result_valid),
         .push_data  (context_result),
         .pop        (ctx_pop),
@@ -219,6 +321,7 @@ module gec_context (
     ) u_symbol_queue (
         .clk        (clk),
         .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
         .push       (result_valid),
         .push_data  (result_symbol),
         .pop        (sym_pop),

@@ -6,6 +6,7 @@ module gec_core_ctrl (
     input  wire         axil_rst_n,
 
     input  wire         cfg_enable,
+    input  wire         cfg_freeze,
     input  wire [4:0]   cfg_ctx_shift,
     input  wire [4:0]   cfg_hidden_shift,
     input  wire [4:0]   cfg_logit_shift,
@@ -25,6 +26,7 @@ module gec_core_ctrl (
     input  wire [2:0]   node_byte_count,
     input  wire [3:0]   code_bytes_pulse,
     input  wire         code_packet_pulse,
+    input  wire         code_stall_pulse,
 
     input  wire         input_idle,
     input  wire         nodeq_idle,
@@ -49,7 +51,8 @@ module gec_core_ctrl (
     output wire [2:0]   err_sticky,
     output wire [31:0]  node_bytes,
     output wire [31:0]  code_bytes,
-    output wire [31:0]  code_packets
+    output wire [31:0]  code_packets,
+    output wire [31:0]  code_stalls
 );
 
     localparam [1:0] STATE_STOPPED  = 2'd0;
@@ -189,31 +192,38 @@ module gec_core_ctrl (
         end
     end
 
-    // Count bytes and packets
+    // Count bytes, packets and stalls
     // The counts are registered here first, because their sources sit at the
-    // block's edges, far from the counters.
+    // block's edges, far from the counters. FREEZE drops the events at this
+    // register, so that the counters hold from the cycle after it changes.
     reg [2:0]  node_byte_count_q;
     reg [3:0]  code_bytes_pulse_q;
     reg        code_packet_pulse_q;
+    reg        code_stall_pulse_q;
     reg [31:0] node_bytes_q;
     reg [31:0] code_bytes_q;
     reg [31:0] code_packets_q;
+    reg [31:0] code_stalls_q;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
             node_byte_count_q <= 3'd0;
             code_bytes_pulse_q <= 4'd0;
             code_packet_pulse_q <= 1'b0;
+            code_stall_pulse_q <= 1'b0;
             node_bytes_q <= 32'd0;
             code_bytes_q <= 32'd0;
             code_packets_q <= 32'd0;
+            code_stalls_q <= 32'd0;
         end else begin
-            node_byte_count_q <= node_byte_count;
-            code_bytes_pulse_q <= code_bytes_pulse;
-            code_packet_pulse_q <= code_packet_pulse;
+            node_byte_count_q <= cfg_freeze ? 3'd0 : node_byte_count;
+            code_bytes_pulse_q <= cfg_freeze ? 4'd0 : code_bytes_pulse;
+            code_packet_pulse_q <= code_packet_pulse & ~cfg_freeze;
+            code_stall_pulse_q <= code_stall_pulse & ~cfg_freeze;
             node_bytes_q <= node_bytes_q + {29'd0, node_byte_count_q};
             code_bytes_q <= code_bytes_q + {28'd0, code_bytes_pulse_q};
             code_packets_q <= code_packets_q + {31'd0, code_packet_pulse_q};
+            code_stalls_q <= code_stalls_q + {31'd0, code_stall_pulse_q};
         end
     end
 
@@ -239,5 +249,6 @@ module gec_core_ctrl (
     assign node_bytes = node_bytes_q;
     assign code_bytes = code_bytes_q;
     assign code_packets = code_packets_q;
+    assign code_stalls = code_stalls_q;
 
 endmodule

@@ -2,10 +2,12 @@
 
 module gec_fifo #(
     parameter WIDTH = 8,
-    parameter DEPTH_BITS = 1
+    parameter DEPTH_BITS = 1,
+    parameter GATED = 0
 ) (
     input  wire                  clk,
     input  wire                  core_rst_n,
+    input  wire                  scan_en,
     input  wire                  push,
     input  wire [WIDTH-1:0]      push_data,
     input  wire                  pop,
@@ -16,19 +18,50 @@ module gec_fifo #(
 
     localparam DEPTH = 1 << DEPTH_BITS;
 
-    reg [WIDTH-1:0]      entry_q [0:DEPTH-1];
     reg [DEPTH_BITS-1:0] write_pointer_q;
     reg [DEPTH_BITS-1:0] read_pointer_q;
     reg [DEPTH_BITS:0]   count_q;
 
     wire take = pop & valid;
 
-    // Store the pushed word
-    always @(posedge clk) begin
-        if (push) begin
-            entry_q[write_pointer_q] <= push_data;
+    // Store the pushed word, behind a clock gate for each entry when GATED is set
+    wire [WIDTH*DEPTH-1:0] entries;
+
+    genvar slot;
+
+    generate
+        if (GATED != 0) begin : g_gated
+            for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_entry
+                wire            entry_clk;
+                reg [WIDTH-1:0] entry_q;
+
+                gec_clock_gate u_entry_gate (
+                    .clk         (clk),
+                    .enable      ((push & (write_pointer_q == slot)) | ~core_rst_n),
+                    .test_enable (scan_en),
+                    .gated_clk   (entry_clk)
+                );
+
+                always @(posedge entry_clk) begin
+                    entry_q <= push_data;
+                end
+
+                assign entries[WIDTH*slot+WIDTH-1:WIDTH*slot] = entry_q;
+            end
+        end else begin : g_plain
+            reg [WIDTH-1:0] entry_q [0:DEPTH-1];
+
+            always @(posedge clk) begin
+                if (push) begin
+                    entry_q[write_pointer_q] <= push_data;
+                end
+            end
+
+            for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_entry
+                assign entries[WIDTH*slot+WIDTH-1:WIDTH*slot] = entry_q[slot];
+            end
         end
-    end
+    endgenerate
 
     // Advance pointers and count
     always @(posedge clk) begin
@@ -52,7 +85,7 @@ module gec_fifo #(
     end
 
     assign valid = (count_q != {(DEPTH_BITS+1){1'b0}});
-    assign data = entry_q[read_pointer_q];
+    assign data = entries[WIDTH*read_pointer_q +: WIDTH];
     assign count = count_q;
 
 endmodule

@@ -115,12 +115,18 @@ module gec_mac_array #(
     );
 
     // Copy the context
+    wire        context_clk;
     reg [255:0] context_q;
 
-    always @(posedge clk) begin
-        if (context_load) begin
-            context_q <= ctx_data;
-        end
+    gec_clock_gate u_context_gate (
+        .clk         (clk),
+        .enable      (context_load | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (context_clk)
+    );
+
+    always @(posedge context_clk) begin
+        context_q <= ctx_data;
     end
 
     // Hidden requantization and buffers
@@ -130,6 +136,7 @@ module gec_mac_array #(
     gec_mac_hidden u_hidden (
         .clk          (clk),
         .core_rst_n   (core_rst_n),
+        .scan_en      (scan_en),
         .shift        (run_hidden_shift),
         .drain_valid  (drain_hidden),
         .drain_index  (drain_index),

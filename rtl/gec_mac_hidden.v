@@ -3,6 +3,7 @@
 module gec_mac_hidden (
     input  wire        clk,
     input  wire        core_rst_n,
+    input  wire        scan_en,
     input  wire [4:0]  shift,
     input  wire        drain_valid,
     input  wire [4:0]  drain_index,
@@ -24,8 +25,8 @@ module gec_mac_hidden (
     reg        scaled_valid_q;
     reg [4:0]  scaled_index_q;
     reg        scaled_buffer_q;
-    reg [223:0] buffer0_q;
-    reg [223:0] buffer1_q;
+    wire [223:0] buffer0;
+    wire [223:0] buffer1;
 
     wire [7:0] scaled;
 
@@ -36,8 +37,18 @@ module gec_mac_hidden (
         shift_q <= shift;
     end
 
+    // Clock the rectifier, requantizer and stage tags while a drained sum is in them
+    wire stage_clk;
+
+    gec_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (drain_valid | rectified_valid_q | rounded_valid_q | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
     // Rectify the drained sum
-    always @(posedge clk) begin
+    always @(posedge stage_clk) begin
         if (drain_valid) begin
             if (sum[31]) begin
                 rectified_q <= 31'd0;
@@ -53,14 +64,14 @@ module gec_mac_hidden (
     gec_requant #(
         .WIDTH (32)
     ) u_requant (
-        .clk    (clk),
+        .clk    (stage_clk),
         .enable (rectified_valid_q | rounded_valid_q),
         .value  ({1'b0, rectified_q}),
         .shift  (shift_q),
         .result (scaled)
     );
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk) begin
         if (rectified_valid_q) begin
             rounded_index_q <= rectified_index_q;
             rounded_buffer_q <= rectified_buffer_q;
@@ -84,24 +95,54 @@ module gec_mac_hidden (
         end
     end
 
-    // Write one element into the buffer being filled. Elements are never
-    // negative after the rectifier, so the sign bit is not stored.
+    // Write one element into the buffer being filled, each quarter of a
+    // buffer behind its own gate. Elements are never negative after the
+    // rectifier, so the sign bit is not stored.
+    genvar quarter;
     genvar e;
     generate
-        for (e = 0; e < 32; e = e + 1) begin : g_element
-            always @(posedge clk) begin
-                if (scaled_valid_q && scaled_index_q == e && !scaled_buffer_q) begin
-                    buffer0_q[7*e+6:7*e] <= scaled[6:0];
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_quarter
+            wire       quarter_write = scaled_valid_q & (scaled_index_q[4:3] == quarter);
+            wire       buffer0_clk;
+            wire       buffer1_clk;
+            reg [55:0] buffer0_q;
+            reg [55:0] buffer1_q;
+
+            gec_clock_gate u_buffer0_gate (
+                .clk         (clk),
+                .enable      ((quarter_write & !scaled_buffer_q) | ~core_rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (buffer0_clk)
+            );
+
+            gec_clock_gate u_buffer1_gate (
+                .clk         (clk),
+                .enable      ((quarter_write & scaled_buffer_q) | ~core_rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (buffer1_clk)
+            );
+
+            for (e = 0; e < 8; e = e + 1) begin : g_element
+                always @(posedge buffer0_clk) begin
+                    if (scaled_valid_q && scaled_index_q == 8*quarter+e && !scaled_buffer_q) begin
+                        buffer0_q[7*e+6:7*e] <= scaled[6:0];
+                    end
                 end
-                if (scaled_valid_q && scaled_index_q == e && scaled_buffer_q) begin
-                    buffer1_q[7*e+6:7*e] <= scaled[6:0];
+
+                always @(posedge buffer1_clk) begin
+                    if (scaled_valid_q && scaled_index_q == 8*quarter+e && scaled_buffer_q) begin
+                        buffer1_q[7*e+6:7*e] <= scaled[6:0];
+                    end
                 end
             end
+
+            assign buffer0[56*quarter+55:56*quarter] = buffer0_q;
+            assign buffer1[56*quarter+55:56*quarter] = buffer1_q;
         end
     endgenerate
 
     // Read the buffer in use
-    wire [223:0] read_row = read_buffer ? buffer1_q : buffer0_q;
+    wire [223:0] read_row = read_buffer ? buffer1 : buffer0;
 
     assign element = {1'b0, read_row[7*read_index +: 7]};
     assign busy = rectified_valid_q | rounded_valid_q | scaled_valid_q;

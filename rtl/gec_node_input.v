@@ -3,6 +3,7 @@
 module gec_node_input (
     input  wire        clk,
     input  wire        core_rst_n,
+    input  wire        scan_en,
 
     input  wire [31:0] s_axis_node_tdata,
     input  wire [3:0]  s_axis_node_tkeep,
@@ -48,10 +49,12 @@ module gec_node_input (
 
     gec_fifo #(
         .WIDTH      (37),
-        .DEPTH_BITS (1)
+        .DEPTH_BITS (1),
+        .GATED      (1)
     ) u_beat_buffer (
         .clk        (clk),
         .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
         .push       (port_beat),
         .push_data  ({port_last_q, port_keep_q, port_data_q}),
         .pop        (buffer_pop),
@@ -139,7 +142,16 @@ module gec_node_input (
         end
     end
 
-    always @(posedge clk) begin
+    wire beat_clk;
+
+    gec_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (buffer_pop | byte_enter | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
         if (buffer_pop) begin
             beat_last_q <= buffer_data[36];
             beat_keep_q <= buffer_data[35:32];
@@ -148,6 +160,16 @@ module gec_node_input (
             beat_keep_q <= rest_keep;
         end
     end
+
+    // Clock the hold and output bytes only when a byte enters or moves
+    wire byte_clk;
+
+    gec_clock_gate u_byte_gate (
+        .clk         (clk),
+        .enable      (byte_enter | mark_last | hold_move | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (byte_clk)
+    );
 
     // Fill the hold register
     always @(posedge clk) begin
@@ -160,7 +182,7 @@ module gec_node_input (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge byte_clk) begin
         if (byte_enter) begin
             hold_data_q <= lane_byte;
             hold_last_q <= lane_last;
@@ -180,7 +202,7 @@ module gec_node_input (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge byte_clk) begin
         if (hold_move) begin
             out_data_q <= hold_data_q;
             out_last_q <= hold_last_q;

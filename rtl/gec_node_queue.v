@@ -3,6 +3,7 @@
 module gec_node_queue (
     input  wire       clk,
     input  wire       core_rst_n,
+    input  wire       scan_en,
 
     input  wire       byte_valid,
     input  wire [7:0] byte_data,
@@ -115,11 +116,18 @@ module gec_node_queue (
     );
 
     // Capture both lists' read data and choose later, so no logic follows the macro outputs
-    always @(posedge clk) begin
-        if (state_wait) begin
-            read0_q <= list0_rdata[22:0];
-            read1_q <= list1_rdata[22:0];
-        end
+    wire read_clk;
+
+    gec_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (state_wait | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        read0_q <= list0_rdata[22:0];
+        read1_q <= list1_rdata[22:0];
     end
 
     // Select the entry of the byte
@@ -175,8 +183,18 @@ module gec_node_queue (
         end
     end
 
+    // Clock the byte, its kind and the previous byte on the steps that load them
+    wire byte_clk;
+
+    gec_clock_gate u_byte_gate (
+        .clk         (clk),
+        .enable      (byte_take | state_read | state_finish | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (byte_clk)
+    );
+
     // Take the byte
-    always @(posedge clk) begin
+    always @(posedge byte_clk) begin
         if (byte_take) begin
             symbol_q <= byte_data;
             symbol_last_q <= byte_last;
@@ -184,7 +202,7 @@ module gec_node_queue (
     end
 
     // Record the byte's kind and whether it ends its level
-    always @(posedge clk) begin
+    always @(posedge byte_clk) begin
         if (state_read) begin
             kind_entry_q <= read_entry;
             kind_root_q <= at_root_q;
@@ -220,11 +238,18 @@ module gec_node_queue (
         end
     end
 
-    always @(posedge clk) begin
-        if (child_pending) begin
-            write_addr_q <= next_count_q[LIST_BITS-1:0];
-            write_data_q <= {symbol_q, entry_parent, child_octant, child_depth, first_q};
-        end
+    wire write_clk;
+
+    gec_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (child_pending | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always @(posedge write_clk) begin
+        write_addr_q <= next_count_q[LIST_BITS-1:0];
+        write_data_q <= {symbol_q, entry_parent, child_octant, child_depth, first_q};
     end
 
     // Update the level and subtree state after the byte
@@ -261,7 +286,7 @@ module gec_node_queue (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge byte_clk) begin
         if (state_finish) begin
             previous_byte_q <= symbol_q;
         end
@@ -278,15 +303,22 @@ module gec_node_queue (
         end
     end
 
-    always @(posedge clk) begin
-        if (emit) begin
-            node_symbol_q <= symbol_q;
-            node_last_q <= symbol_last_q;
-            node_parent_q <= entry_parent;
-            node_grandparent_q <= entry_grandparent;
-            node_sibling_q <= (kind_zero_q | entry_first_child) ? 8'd0 : previous_byte_q;
-            node_octdepth_q <= {entry_depth, entry_octant};
-        end
+    wire node_clk;
+
+    gec_clock_gate u_node_gate (
+        .clk         (clk),
+        .enable      (emit | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (node_clk)
+    );
+
+    always @(posedge node_clk) begin
+        node_symbol_q <= symbol_q;
+        node_last_q <= symbol_last_q;
+        node_parent_q <= entry_parent;
+        node_grandparent_q <= entry_grandparent;
+        node_sibling_q <= (kind_zero_q | entry_first_child) ? 8'd0 : previous_byte_q;
+        node_octdepth_q <= {entry_depth, entry_octant};
     end
 
     assign node_valid = node_valid_q;

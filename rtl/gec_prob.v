@@ -45,11 +45,15 @@ module gec_prob (
     reg [1:0]  in_pass_q;
     reg [4:0]  in_index_q;
 
+    // Hold the operands between logits, so that the hidden sums draining past
+    // on the same wires do not toggle the adders and frequency tables
     always @(posedge clk) begin
-        in_lo_q <= logit_lo;
-        in_hi_q <= logit_hi;
-        in_pass_q <= logit_pass;
-        in_index_q <= logit_index;
+        if (logit_valid) begin
+            in_lo_q <= logit_lo;
+            in_hi_q <= logit_hi;
+            in_pass_q <= logit_pass;
+            in_index_q <= logit_index;
+        end
     end
 
     always @(posedge clk) begin
