@@ -58,6 +58,9 @@ EMBEDDING_TABLES = ("parent", "grandparent", "sibling", "octdepth")
 # Range coder
 TOP = 1 << 24
 FLUSH_SHIFTS = 5
+# A subtree of 65,535 symbols shifts at most three times a symbol and five
+# times at the flush, so pending stays below 1 + 3 * 65,535 + 5 < 2^18.
+PENDING_BITS = 18
 
 
 def error_text(flags):
@@ -574,7 +577,7 @@ class RangeEncoder:
             self.cache = (self.low >> 24) & MASK8
         self.pending += 1
         self.most_pending = max(self.most_pending, self.pending)
-        assert self.pending < 1 << 16
+        assert self.pending < 1 << PENDING_BITS
         self.low = (self.low & 0xFFFFFF) << 8
 
     def flush(self):
@@ -1137,6 +1140,57 @@ def test_range_coder():
     return faults
 
 
+def steer_to_boundary(coder):
+    """Symbol of a flat table (freq 2, total 512) whose interval holds 2^32 - 1, else 0."""
+    r = coder.range // (2 * SYMBOLS)
+    if coder.low > MASK32:
+        return 0
+    symbol = (MASK32 - coder.low) // (2 * r)
+    return symbol if symbol < SYMBOLS else 0
+
+
+def test_long_run():
+    faults = []
+    length = 65535
+    flat = [FREQ[0]] * SYMBOLS
+
+    # Pick the first byte whose run lasts longest over the first symbols
+    best_first = 0
+    best_pending = 0
+    for first in range(SYMBOLS):
+        coder = RangeEncoder()
+        coder.encode(*symbol_interval(flat, first))
+        for _ in range(2000):
+            coder.encode(*symbol_interval(flat, steer_to_boundary(coder)))
+        if coder.pending > best_pending:
+            best_first = first
+            best_pending = coder.pending
+
+    # Code the whole subtree, each later byte steered to the carry boundary
+    coder = RangeEncoder()
+    symbols = [best_first]
+    try:
+        coder.encode(*symbol_interval(flat, best_first))
+        for _ in range(length - 1):
+            symbol = steer_to_boundary(coder)
+            symbols.append(symbol)
+            coder.encode(*symbol_interval(flat, symbol))
+        packet = coder.flush()
+    except AssertionError:
+        return [f"the coder stopped at a pending count of {coder.pending}"]
+    if coder.most_pending < 1 << 16:
+        faults.append(f"pending reached only {coder.most_pending}")
+    if len(packet) != length + FLUSH_SHIFTS:
+        faults.append(f"{len(packet)} bytes, expected {length + FLUSH_SHIFTS}")
+    if packet[0] != 0 or packet[2:length + 2] != b"\xff" * length:
+        faults.append("the packet does not hold the released run of 0xFF bytes")
+    decoder = RangeDecoder(packet)
+    if [decoder.decode(flat) for _ in symbols] != symbols:
+        faults.append("decoded symbols differ")
+    print(f"     first byte {best_first}, longest pending count {coder.most_pending}, {len(packet)} bytes")
+    return faults
+
+
 def random_table_set(rng):
     def int8_rows(count, width):
         return [[rng.randint(-128, 127) for _ in range(width)] for _ in range(count)]
@@ -1273,6 +1327,7 @@ def self_test():
     faults, overflow_data = test_node_queue()
     test.check("node queue entries, contexts and error flags", faults)
     test.check("range coder round trip with carries and 3-byte shifts", test_range_coder())
+    test.check("range coder with a pending run past 65,536 bytes", test_long_run())
     test.check("table layouts, staging and SHIFTS", test_layouts())
     test.check("CTRL ENABLE and FREEZE with byte strobes", test_ctrl())
     test.check("code beat packing", test_beats())
