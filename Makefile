@@ -283,6 +283,23 @@ equiv: $(NETLIST) $(STAGES)
 	@echo "== equiv $(NETLIST)"
 	EQUIV_REGISTERS=$(EQUIV_REGISTERS) $(EQUIV_CHECK) $(NETLIST) $(STAGES) $(CHECKS)/equiv $(CHECK_RTL) 2>&1 | tee $(CHECKS)/equiv.log
 
+# SRAM setup and hold times at 1.10 times their typical values, in both modes
+# The check has no prerequisites, so that a test fault can run it on a build
+# copied in part.
+.PHONY: sram_check
+sram_check:
+	@mkdir -p $(CHECKS)
+	@for mode in func shift; do \
+	    sdc=$(SDC_FILE); \
+	    if [ $$mode = shift ]; then sdc=constraints/gec_shift.sdc; fi; \
+	    echo "== sram_check $$mode $(NETLIST) $$sdc"; \
+	    SRAM_CHECK_MODE=$$mode NETLIST=$(NETLIST) SDC_FILE=$$sdc sta -no_init -no_splash -exit flow/check_sram_checks.tcl \
+	        > $(CHECKS)/sram_check_$$mode.log 2>&1 || true; \
+	    grep -E '^check_sram: (FAIL|[0-9])' $(CHECKS)/sram_check_$$mode.log || true; \
+	    grep -qx 'check_sram: all passed' $(CHECKS)/sram_check_$$mode.log || { echo "sram_check: $$mode failed"; exit 1; }; \
+	done
+	@echo "sram_check: passed"
+
 # Prove that a full symbol queue implies a full context FIFO, and see the
 # proof fail on a claim one symbol tighter, so that it reads the real logic
 PROOF := $(RESULTS)/proof
@@ -674,7 +691,7 @@ speed_spare_check:
 	    SPARE_CHECK_REPORTS=$(SPEED_REPORTS) SPARE_CHECK_LOGS=$(SPEED_LOGS)
 
 # Short checks of the final netlist and database, against the RTL
-SPEED_CHECK_TARGETS := check_database supply_check scan_sim reset_sim equiv speed_spare_check
+SPEED_CHECK_TARGETS := check_database supply_check scan_sim reset_sim equiv sram_check speed_spare_check
 speed_checks: $(SPEED)/final.odb $(SPEED)/final.v $(SPEED)/final.def $(SPEED_LAYOUT)/synth_stages $(SPEED_LAYOUT)/reports/scan_chains.rpt
 	RELEASE_SETTINGS=$(SPEED_SETTINGS) $(MAKE) --no-print-directory checks CHECK_TARGETS="$(SPEED_CHECK_TARGETS)" \
 	    SDC_FILE=$(SPEED_SDC) NETLIST=$(SPEED)/final.v DATABASE=$(SPEED)/final.odb LAYOUT_DEF=$(SPEED)/final.def \

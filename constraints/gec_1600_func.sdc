@@ -37,9 +37,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM models have a typical view only, so they get 10% each way.
+# The SRAM models have a typical view only, so their delays get 10% each way
+# and their setup and hold times 10% more. A check derate of 1.10 applies to
+# setup as late and to hold as early.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram*}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram*}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram*}]
 
 # Port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
