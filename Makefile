@@ -344,8 +344,8 @@ model:
 
 # Continuous integration: the model, the workload at L = 32 and 16, the flow
 # at full size to GDS, its early constraint check, the sign-off checks of the
-# bench, coverage, mutants and layout, the short checks and the clock-gate
-# bench. A miss that signoff/pending lists leaves the verdict open and the run
+# bench, coverage, mutants and layout, the short checks, the clock-gate bench
+# and the bench of long pending runs. A miss that signoff/pending lists leaves the verdict open and the run
 # passing.
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants,size,structure,placement,macros,grid,routing,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions
 ci:
@@ -363,6 +363,8 @@ ci:
 	$(MAKE) --no-print-directory speed_checks
 	@echo "== ci: clock-gate bench"
 	$(MAKE) --no-print-directory speed_gates
+	@echo "== ci: long runs of pending bytes"
+	$(MAKE) --no-print-directory runs_bench
 	@echo "ci: all passed"
 
 # Whole sign-off run with the short checks and the view checks, outside CI
@@ -374,7 +376,7 @@ signoff: speed_layout speed_views
 	@failed=""; \
 	echo "== signoff: gec_1600"; \
 	signoff run signoff/gec_1600.toml -D build=$(BUILD) --out $(BUILD)/signoff/gec_1600 $(SIGNOFF_FLAGS) || failed="$$failed gec_1600"; \
-	for target in speed_checks speed_views_check speed_gates; do \
+	for target in speed_checks speed_views_check speed_gates runs_bench; do \
 	    echo "== signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -530,7 +532,7 @@ spare_check:
 # both are timed against the 625 ps constraints. The stages above run on them
 # with the speed settings, then the Vt recovery, the spare cells, the port
 # path ECO, the GDS and the views.
-RELEASE := 1.5
+RELEASE := 1.6
 SPEED := $(BUILD)/gec_1600
 SPEED_LAYOUT := $(SPEED)/layout
 SPEED_REPORTS := $(SPEED)/reports
@@ -737,3 +739,24 @@ gates_bench: $(SIM_MODELS)/cells.v
 	@tail -1 $(GATES_WORK)/gates.log | grep -qx 'BENCH PASS'
 speed_gates: $(SPEED)/design.json
 	$(MAKE) --no-print-directory gates_bench
+
+# Long runs of pending bytes at the block's ports: the throughput of subtrees
+# whose code ends in a run of about 300 and of about 4,000 bytes, the latency
+# of one with a run of 2,002 bytes, and a run of 65,536 bytes past a 16-bit
+# count
+.PHONY: runs_bench
+RUNS_RTL ?= $(SPEED_RTL)
+RUNS_WORK ?= $(SPEED)/checks/runs
+RUNS_TESTS := runs_throughput runs_long runs_latency runs_wrap
+runs_bench: $(SPEED)/design.json $(SIM_MODELS)/cells.v
+	@mkdir -p $(RUNS_WORK)
+	@printf '%s\n' $(SIM_SRAMS) tb/models/ICGx1_ASAP7_75t_L.v $(RUNS_RTL) tests/gec_runs_tb.sv > $(RUNS_WORK)/files.f
+	@failed=""; \
+	for test in $(RUNS_TESTS); do \
+	    echo "== runs_bench $$test"; \
+	    $(call sim_rtl,gec_runs_tb,$(RUNS_WORK)/files.f,+test=$$test +period_ns=0.625) > $(RUNS_WORK)/$$test.log 2>&1 || true; \
+	    grep -E '^(FIGURE|BENCH)' $(RUNS_WORK)/$$test.log || true; \
+	    tail -1 $(RUNS_WORK)/$$test.log | grep -qx 'BENCH PASS' || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "runs_bench: failed:$$failed"; exit 1; fi; \
+	echo "runs_bench: passed"

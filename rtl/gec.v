@@ -319,10 +319,12 @@ module gec (
     );
 
     // Probability unit and range coder
-    wire       code_valid;
-    wire       code_ready;
-    wire [7:0] code_byte;
-    wire       code_last;
+    wire        run_valid;
+    wire        run_ready;
+    wire [7:0]  run_head;
+    wire        run_carry;
+    wire [17:0] run_count;
+    wire        run_last;
 
     gec_coder_path u_coder (
         .clk             (clk),
@@ -345,10 +347,12 @@ module gec (
         .tbl_we          (tbl_we[4]),
         .tbl_addr        (tbl_addr),
         .tbl_wdata       (tbl_wdata[31:0]),
-        .code_valid      (code_valid),
-        .code_ready      (code_ready),
-        .code_byte       (code_byte),
-        .code_last       (code_last),
+        .run_valid       (run_valid),
+        .run_ready       (run_ready),
+        .run_head        (run_head),
+        .run_carry       (run_carry),
+        .run_count       (run_count),
+        .run_last        (run_last),
         .coder_idle      (coder_idle)
     );
 
@@ -357,10 +361,12 @@ module gec (
         .clk                (clk),
         .core_rst_n         (core_rst_n),
         .scan_en            (scan_en),
-        .code_valid         (code_valid),
-        .code_ready         (code_ready),
-        .code_byte          (code_byte),
-        .code_last          (code_last),
+        .run_valid          (run_valid),
+        .run_ready          (run_ready),
+        .run_head           (run_head),
+        .run_carry          (run_carry),
+        .run_count          (run_count),
+        .run_last           (run_last),
         .m_axis_code_tdata  (m_axis_code_tdata),
         .m_axis_code_tkeep  (m_axis_code_tkeep),
         .m_axis_code_tlast  (m_axis_code_tlast),

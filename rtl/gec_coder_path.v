@@ -26,10 +26,12 @@ module gec_coder_path (
     input  wire [7:0]  tbl_addr,
     input  wire [31:0] tbl_wdata,
 
-    output wire        code_valid,
-    input  wire        code_ready,
-    output wire [7:0]  code_byte,
-    output wire        code_last,
+    output wire        run_valid,
+    input  wire        run_ready,
+    output wire [7:0]  run_head,
+    output wire        run_carry,
+    output wire [17:0] run_count,
+    output wire        run_last,
 
     output wire        coder_idle
 );
@@ -46,7 +48,7 @@ module gec_coder_path (
     wire        coder_busy;
 
     // Shared clock gate
-    // The gate stays open while sym_pop or code_valid is asserted, so that a
+    // The gate stays open while sym_pop or run_valid is asserted, so that a
     // pulse or handshake toward the ungated side is never held by a closed gate.
     // sym_start and the bias write open it for the edge that takes them.
     wire gate_enable = ~core_rst_n | logit_soon | sym_start | tbl_we | prob_busy | coder_busy;
@@ -96,10 +98,12 @@ module gec_coder_path (
         .result_total (result_total),
         .result_last  (result_last),
         .result_pop   (result_pop),
-        .code_valid   (code_valid),
-        .code_byte    (code_byte),
-        .code_last    (code_last),
-        .code_ready   (code_ready),
+        .run_valid    (run_valid),
+        .run_head     (run_head),
+        .run_carry    (run_carry),
+        .run_count    (run_count),
+        .run_last     (run_last),
+        .run_ready    (run_ready),
         .coder_busy   (coder_busy)
     );
 

@@ -11,10 +11,12 @@ module gec_range_coder (
     input  wire        result_last,
     output wire        result_pop,
 
-    output wire        code_valid,
-    output wire [7:0]  code_byte,
-    output wire        code_last,
-    input  wire        code_ready,
+    output wire        run_valid,
+    output wire [7:0]  run_head,
+    output wire        run_carry,
+    output wire [17:0] run_count,
+    output wire        run_last,
+    input  wire        run_ready,
 
     output wire        coder_busy
 );
@@ -32,7 +34,7 @@ module gec_range_coder (
     reg [32:0] low_q;
     reg [31:0] range_q;
     reg [7:0]  cache_q;
-    reg [15:0] pending_q;
+    reg [17:0] pending_q;
 
     reg [20:0] cum_q;
     reg [12:0] freq_q;
@@ -49,25 +51,19 @@ module gec_range_coder (
     reg [31:0] range_carry_q;
     reg [2:0]  flush_count_q;
 
-    reg [15:0] emit_count_q;
-    reg        emit_first_q;
-    reg [7:0]  emit_head_q;
-    reg        emit_carry_q;
-    reg        emit_final_q;
-
-    reg        code_valid_q;
-    reg [7:0]  code_byte_q;
-    reg        code_last_q;
+    // Shift that emits
+    wire carry = low_q[32];
+    wire emit = carry | (low_q[31:24] != 8'hFF);
 
     // Sequence control
     wire start = state_q[IDLE] & result_valid;
     wire dividing = state_q[DIVIDE];
     wire multiplying = state_q[DIVIDE] | state_q[MULTIPLY];
-    wire emit_idle = emit_count_q == 16'd0;
     wire renorm_needed = range_q[31:24] == 8'd0;
     wire renorm_done = state_q[RENORM] & ~renorm_needed;
-    wire shift_renorm = state_q[RENORM] & renorm_needed & emit_idle;
-    wire shift_flush = state_q[FLUSH] & emit_idle;
+    wire shift_wanted = (state_q[RENORM] & renorm_needed) | state_q[FLUSH];
+    wire shift_renorm = state_q[RENORM] & renorm_needed & (~emit | run_ready);
+    wire shift_flush = state_q[FLUSH] & (~emit | run_ready);
     wire shift = shift_renorm | shift_flush;
     wire flush_done = shift_flush & (flush_count_q == 3'd4);
     wire divide_done = state_q[DIVIDE] & (step_q == 5'd22);
@@ -185,16 +181,13 @@ module gec_range_coder (
         end
     end
 
-    // Update low and range, then shift bytes out
-    wire carry = low_q[32];
-    wire emit = carry | (low_q[31:24] != 8'hFF);
-
+    // Update low and range, shift bytes out
     always @(posedge clk) begin
         if (!core_rst_n) begin
             low_q <= 33'd0;
             range_q <= 32'hFFFF_FFFF;
             cache_q <= 8'd0;
-            pending_q <= 16'd1;
+            pending_q <= 18'd1;
         end else begin
             if (state_q[RESOLVE]) begin
                 range_q <= range_sum_q + range_carry_q;
@@ -207,10 +200,10 @@ module gec_range_coder (
             end
             if (shift & emit) begin
                 cache_q <= low_q[31:24];
-                pending_q <= 16'd1;
+                pending_q <= 18'd1;
             end
             if (shift & ~emit) begin
-                pending_q <= pending_q + 16'd1;
+                pending_q <= pending_q + 18'd1;
             end
             if (shift_renorm) begin
                 range_q <= {range_q[23:0], 8'h00};
@@ -223,45 +216,15 @@ module gec_range_coder (
         end
     end
 
-    // Emit the cache byte and the pending 0xFF bytes, carry added
-    wire load_byte = ~emit_idle & (~code_valid_q | code_ready);
+    // Hand over the cache byte and the pending run, carry added
+    // The packer writes the run, so the next shift that emits waits only
+    // while the packer has no room for another hand-over.
+    assign run_valid = shift_wanted & emit;
+    assign run_head = cache_q + {7'd0, carry};
+    assign run_carry = carry;
+    assign run_count = pending_q;
+    assign run_last = state_q[FLUSH] & (flush_count_q == 3'd4);
 
-    always @(posedge clk) begin
-        if (!core_rst_n) begin
-            emit_count_q <= 16'd0;
-            code_valid_q <= 1'b0;
-        end else begin
-            if (shift & emit) begin
-                emit_count_q <= pending_q;
-            end
-            if (load_byte) begin
-                emit_count_q <= emit_count_q - 16'd1;
-            end
-            if (load_byte) begin
-                code_valid_q <= 1'b1;
-            end else if (code_ready) begin
-                code_valid_q <= 1'b0;
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (shift & emit) begin
-            emit_first_q <= 1'b1;
-            emit_head_q <= cache_q + {7'd0, carry};
-            emit_carry_q <= carry;
-            emit_final_q <= flush_done;
-        end
-        if (load_byte) begin
-            emit_first_q <= 1'b0;
-            code_byte_q <= emit_first_q ? emit_head_q : {8{~emit_carry_q}};
-            code_last_q <= emit_final_q & (emit_count_q == 16'd1);
-        end
-    end
-
-    assign code_valid = code_valid_q;
-    assign code_byte = code_byte_q;
-    assign code_last = code_last_q;
-    assign coder_busy = ~state_q[IDLE] | ~emit_idle | code_valid_q;
+    assign coder_busy = ~state_q[IDLE];
 
 endmodule

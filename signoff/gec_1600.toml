@@ -1,6 +1,4 @@
-# Release 1.5: the 1.6 GHz speed grade, in the outline, pins and abstract of
-# release 1.0
-# The design and the bench are those of release 1.4, timed at 625 ps.
+# The block at 1.6 GHz, in the outline, pins and abstract of release 1.0
 include = ["signoff/gec_1600.limits.toml", "signoff/gec_supply.toml"]
 name = "gec-1600"
 design = "$build/gec_1600/design.json"
@@ -58,7 +56,7 @@ reason = "every access is a whole 32-bit word, so the register block ignores add
 # Benches of the project's own on the RTL, counted by coverage and mutants
 # The first clock-gate bench follows the seven gated clocks of release 1.0
 # inside the block, which the main testbench, seeing only the ports, cannot,
-# and the second every one of the 39 gates of releases 1.4 and 1.5. The queue
+# and the second every one of the 39 gates. The queue
 # bench measures the latency of a one-byte subtree after idle gaps of 0 to 23
 # cycles.
 [[extra_bench]]
@@ -73,12 +71,20 @@ files = ["tests/gec_gates_tb.sv"]
 top = "gec_queue_tb"
 files = ["tests/gec_queue_tb.sv"]
 
+# Subtrees steered so that their code ends in a run of about 300 pending
+# bytes, back to back for the throughput and alone for the latency. The longer
+# runs of make runs_bench take too long for the mutant runs.
+[[extra_bench]]
+top = "gec_runs_tb"
+files = ["tests/gec_runs_tb.sv"]
+plusargs = ["+test=runs_throughput", "+test=runs_latency"]
+
 # Power over the coding phase, from the workload's first node beat at
 # 625 ps (the clk edge of cycle 40,051, at 25,032.188 ns) to the end of the run
 [power]
 from_ns = 25032.0
 
-# Targets of release 1.5
+# Targets
 # The standard-cell energy over the coding window may be 1.10 times that of
 # release 1.4 over the same workload: 33.707 mW over 93,527 ns in gec-power,
 # 3,152.6 nJ, so at most 3,467.8 nJ.
@@ -114,16 +120,16 @@ max = 67.0
 [[goal]]
 figure = "workload_ns"
 
-# Committed hand-off views of release 1.5, beside those of 1.0 to 1.4
+# Committed hand-off views, beside those of earlier releases
 [[rebuilt]]
-committed = "views/1.5/gec.lef"
+committed = "views/1.6/gec.lef"
 built = "$build/gec_1600/views/gec.lef"
 
 [[rebuilt]]
-committed = "views/1.5/gec_*.lib"
+committed = "views/1.6/gec_*.lib"
 built = "$build/gec_1600/views/gec_*.lib"
 
-# Faults of release 1.5
+# Faults
 # The speed change is in the constraints, the clock tree and the recovery
 # target, so each fault damages one of them in the copy and rebuilds what it
 # touches. The clock-gate faults damage the copy of the RTL, and only the
@@ -161,3 +167,36 @@ build = "patch -p1 -d build/gec_1600 < tests/faults/gates_closed_early.patch"
 command = "make speed_gates"
 says = "where its bank loads"
 needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*"]
+
+# The coder faults damage the copy of the RTL, and the bench of long pending
+# runs must fail on each: a count that wraps at 65,536, a run written one byte
+# a cycle, and a coder that waits for each run to be written.
+[[fault]]
+name = "coder_count_16_bits"
+build = "patch -p1 -d build/gec_1600 < tests/faults/coder_count_16_bits.patch"
+command = "make runs_bench RUNS_TESTS=runs_wrap"
+says = "runs_bench: failed: runs_wrap"
+needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*"]
+
+[[fault]]
+name = "coder_runs_one_byte"
+build = "patch -p1 -d build/gec_1600 < tests/faults/coder_runs_one_byte.patch"
+command = "make runs_bench RUNS_TESTS=runs_latency"
+says = "runs_bench: failed: runs_latency"
+needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*"]
+
+[[fault]]
+name = "coder_waits_for_runs"
+build = "patch -p1 -d build/gec_1600 < tests/faults/coder_waits_for_runs.patch"
+command = "make runs_bench RUNS_TESTS=runs_long"
+says = "runs_bench: failed: runs_long"
+needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*"]
+
+# Functional constraints that derate the SRAM delays but not their setup and
+# hold times, which the SRAM check must find on the final netlist
+[[fault]]
+name = "sram_checks_typical"
+build = "patch -p1 < tests/faults/sram_checks_typical.patch"
+command = "make sram_check NETLIST=build/gec_1600/final.v SDC_FILE=constraints/gec_1600_func.sdc"
+says = "sram_check: func failed"
+needs = ["$build/gec_1600/final.v"]
