@@ -742,12 +742,14 @@ speed_gates: $(SPEED)/design.json
 
 # Long runs of pending bytes at the block's ports: the throughput of subtrees
 # whose code ends in a run of about 300 and of about 4,000 bytes, the latency
-# of one with a run of 2,002 bytes, and a run of 65,536 bytes past a 16-bit
-# count
+# of one with a run of 2,002 bytes, a run of 65,536 bytes past a 16-bit count,
+# and the throughput when subtrees of random bytes follow that run at once
+# A test that fails and has its row in signoff/pending is reported open; a
+# listed test that passes fails the target, so that its row is removed.
 .PHONY: runs_bench
 RUNS_RTL ?= $(SPEED_RTL)
 RUNS_WORK ?= $(SPEED)/checks/runs
-RUNS_TESTS := runs_throughput runs_long runs_latency runs_wrap
+RUNS_TESTS := runs_throughput runs_long runs_latency runs_wrap runs_mixed
 runs_bench: $(SPEED)/design.json $(SIM_MODELS)/cells.v
 	@mkdir -p $(RUNS_WORK)
 	@printf '%s\n' $(SIM_SRAMS) tb/models/ICGx1_ASAP7_75t_L.v $(RUNS_RTL) tests/gec_runs_tb.sv > $(RUNS_WORK)/files.f
@@ -756,7 +758,15 @@ runs_bench: $(SPEED)/design.json $(SIM_MODELS)/cells.v
 	    echo "== runs_bench $$test"; \
 	    $(call sim_rtl,gec_runs_tb,$(RUNS_WORK)/files.f,+test=$$test +period_ns=0.625) > $(RUNS_WORK)/$$test.log 2>&1 || true; \
 	    grep -E '^(FIGURE|BENCH)' $(RUNS_WORK)/$$test.log || true; \
-	    tail -1 $(RUNS_WORK)/$$test.log | grep -qx 'BENCH PASS' || failed="$$failed $$test"; \
+	    listed=no; \
+	    if grep -qE "^$$test( |$$)" signoff/pending 2>/dev/null; then listed=yes; fi; \
+	    if tail -1 $(RUNS_WORK)/$$test.log | grep -qx 'BENCH PASS'; then \
+	        if [ $$listed = yes ]; then echo "runs_bench: $$test passes, remove its row from signoff/pending"; failed="$$failed $$test"; fi; \
+	    elif [ $$listed = yes ]; then \
+	        echo "runs_bench: $$test failed, open in signoff/pending"; \
+	    else \
+	        failed="$$failed $$test"; \
+	    fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "runs_bench: failed:$$failed"; exit 1; fi; \
 	echo "runs_bench: passed"

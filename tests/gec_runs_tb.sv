@@ -37,6 +37,9 @@ module gec_runs_tb;
   localparam int LATENCY_LENGTH = 2001;
   localparam int WRAP_LENGTH = 65535;
   localparam int WRAP_SEARCH_LENGTH = 2000;
+  localparam int MIXED_SUBTREES = 8;
+  localparam int MIXED_LENGTH = 500;
+  localparam int MIXED_SEED = 7;
 
   // Clocks
   logic   clk = 1'b0;
@@ -388,7 +391,9 @@ module gec_runs_tb;
   // ---------------------------------------------------------------------------
   // Code sink
 
+  typedef byte unsigned packet_t [$];
   byte unsigned expected_packet [$];
+  packet_t      later_packets [$];
   int           packets_expected = 0;
   int           packets_closed = 0;
   int           packet_offset = 0;
@@ -440,6 +445,8 @@ module gec_runs_tb;
       packet_offset = 0;
       ones_run = 0;
       longest_ones_run = 0;
+      if (later_packets.size() > 0)
+        expected_packet = later_packets.pop_front();
     end
   endfunction
 
@@ -490,14 +497,36 @@ module gec_runs_tb;
   // ---------------------------------------------------------------------------
   // Tests
 
+  // Throughput by the specification's figure, over the node beats
+  task automatic check_throughput(input int total_bytes);
+    int     first_beat = -1;
+    int     last_beat = -1;
+    longint cycles;
+    longint bytes;
+
+    // Measure the throughput window
+    foreach (beats[index]) begin
+      if (first_beat < 0 && beats[index].first >= WORKLOAD_MARGIN)
+        first_beat = index;
+      if (last_beat < 0 && beats[index].first >= total_bytes - WORKLOAD_MARGIN)
+        last_beat = index;
+    end
+    cycles = accept_cycle[last_beat] - accept_cycle[first_beat];
+    bytes = longint'(beats[last_beat].first) - longint'(beats[first_beat].first);
+    progress($sformatf("throughput window: bytes %0d to %0d, cycles %0d to %0d", beats[first_beat].first,
+                       beats[last_beat].first, accept_cycle[first_beat], accept_cycle[last_beat]));
+    $display("FIGURE cycles_per_symbol %0.3f", real'(cycles) / real'(bytes));
+
+    // Allow one symbol time at each end for the beat phase
+    if (cycles > SYMBOL_CYCLES * bytes + 2 * SYMBOL_CYCLES)
+      fail($sformatf("%0.3f cycles per symbol, over the limit of %0.3f", real'(cycles) / real'(bytes),
+                     SYMBOL_CYCLES + 2.0 * SYMBOL_CYCLES / real'(bytes)));
+  endtask
+
   task automatic runs_throughput(input int subtrees, input int length);
     range_coder   coder = new(1'b1);
     byte unsigned symbols [$];
     int           total_bytes = subtrees * length;
-    int           first_beat = -1;
-    int           last_beat = -1;
-    longint       cycles;
-    longint       bytes;
     int           first_byte;
     longint unsigned run;
 
@@ -519,23 +548,7 @@ module gec_runs_tb;
       fail($sformatf("a packet holds no 0xFF run of %0d bytes, the longest is %0d", length - WORKLOAD_SHORTFALL,
                      shortest_ones_run));
 
-    // Measure the throughput window
-    foreach (beats[index]) begin
-      if (first_beat < 0 && beats[index].first >= WORKLOAD_MARGIN)
-        first_beat = index;
-      if (last_beat < 0 && beats[index].first >= total_bytes - WORKLOAD_MARGIN)
-        last_beat = index;
-    end
-    cycles = accept_cycle[last_beat] - accept_cycle[first_beat];
-    bytes = longint'(beats[last_beat].first) - longint'(beats[first_beat].first);
-    progress($sformatf("throughput window: bytes %0d to %0d, cycles %0d to %0d", beats[first_beat].first,
-                       beats[last_beat].first, accept_cycle[first_beat], accept_cycle[last_beat]));
-    $display("FIGURE cycles_per_symbol %0.3f", real'(cycles) / real'(bytes));
-
-    // Allow one symbol time at each end for the beat phase
-    if (cycles > SYMBOL_CYCLES * bytes + 2 * SYMBOL_CYCLES)
-      fail($sformatf("%0.3f cycles per symbol, over the limit of %0.3f", real'(cycles) / real'(bytes),
-                     SYMBOL_CYCLES + 2.0 * SYMBOL_CYCLES / real'(bytes)));
+    check_throughput(total_bytes);
   endtask
 
   task automatic runs_latency();
@@ -586,15 +599,54 @@ module gec_runs_tb;
     check_latency(WRAP_LENGTH, run);
   endtask
 
+  // A 65,535-byte subtree whose flush releases a run of 65,536 bytes, then
+  // subtrees of random bytes, which hand the packer a run of one byte for
+  // nearly every symbol while it writes the long run
+  task automatic runs_mixed();
+    range_coder   coder = new(1'b1);
+    byte unsigned symbols [$];
+    int           first_byte;
+    int           seed = MIXED_SEED;
+    int           total_bytes = WRAP_LENGTH + MIXED_SUBTREES * MIXED_LENGTH;
+    longint unsigned run;
+
+    first_byte = best_first_byte(0, 255, WRAP_SEARCH_LENGTH);
+    run = code_subtree(coder, first_byte, WRAP_LENGTH, symbols);
+    expected_packet = coder.bytes;
+    queue_subtree(symbols, 0);
+    progress($sformatf("steered subtree of %0d bytes from byte %0d, flush releases %0d bytes", WRAP_LENGTH, first_byte,
+                       run));
+    for (int subtree = 0; subtree < MIXED_SUBTREES; subtree++) begin
+      coder.start();
+      symbols.delete();
+      for (int index = 0; index < MIXED_LENGTH; index++) begin
+        symbols.push_back(byte'($random(seed)));
+        coder.encode(longint'(FREQUENCY * symbols[index]), longint'(FREQUENCY), longint'(TOTAL));
+      end
+      void'(coder.flush());
+      later_packets.push_back(coder.bytes);
+      queue_subtree(symbols, WRAP_LENGTH + subtree * MIXED_LENGTH);
+    end
+    progress($sformatf("then %0d subtrees of %0d random bytes", MIXED_SUBTREES, MIXED_LENGTH));
+    watchdog_cycles = 2 * longint'(SYMBOL_CYCLES) * total_bytes + 500_000;
+    progress_beats = 2048;
+
+    bring_up();
+    packets_expected = 1 + MIXED_SUBTREES;
+    wait_packets();
+    check_throughput(total_bytes);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
-      fail("no +test given: runs_throughput, runs_long, runs_latency or runs_wrap");
+      fail("no +test given: runs_throughput, runs_long, runs_latency, runs_wrap or runs_mixed");
     progress($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
     case (test_name)
       "runs_throughput": runs_throughput(WORKLOAD_SUBTREES, WORKLOAD_LENGTH);
       "runs_long": runs_throughput(LONG_SUBTREES, LONG_LENGTH);
       "runs_latency": runs_latency();
       "runs_wrap": runs_wrap();
+      "runs_mixed": runs_mixed();
       default: fail({"unknown test ", test_name});
     endcase
     report_time();
