@@ -623,9 +623,10 @@ $(SPEED_STAMPS)/spares_fill: $(SPEED_SPARES)/spares_route.odb FORCE
 $(SPEED_SPARES)/final.odb: $(SPEED_STAMPS)/spares_fill
 	$(call speed_stage,spares_fill,RESULTS_DIR=$(SPEED_SPARES),flow/spares/fill.tcl)
 
-# Port paths mended on the routed database: cells of a port path that the
-# hand-off model would show below its target move to SLVT of the same
-# footprint, so no wire changes
+# Port paths and hold mended on the routed database: cells of a port path
+# that the hand-off model would show below its target move to SLVT of the
+# same footprint, and cells of a path under the hold margin to a slower Vt,
+# so no wire changes
 $(SPEED_STAMPS)/eco: $(SPEED_SPARES)/final.odb FORCE
 	$(call eco_stamp,$(SPEED_SPARES)/final.odb $(SPEED_SPARES)/final.spef flow/speed/eco.tcl flow/clock_report.tcl $(SPEED_FLOW) $(FLOW_TIMING) $(SPEED_SDC))
 $(SPEED)/final.odb: $(SPEED_STAMPS)/eco
@@ -693,7 +694,7 @@ speed_spare_check:
 	    SPARE_CHECK_REPORTS=$(SPEED_REPORTS) SPARE_CHECK_LOGS=$(SPEED_LOGS)
 
 # Short checks of the final netlist and database, against the RTL
-SPEED_CHECK_TARGETS := check_database supply_check scan_sim reset_sim equiv sram_check speed_spare_check
+SPEED_CHECK_TARGETS := check_database supply_check scan_sim reset_sim equiv sram_check queue_proof speed_spare_check
 speed_checks: $(SPEED)/final.odb $(SPEED)/final.v $(SPEED)/final.def $(SPEED_LAYOUT)/synth_stages $(SPEED_LAYOUT)/reports/scan_chains.rpt
 	RELEASE_SETTINGS=$(SPEED_SETTINGS) $(MAKE) --no-print-directory checks CHECK_TARGETS="$(SPEED_CHECK_TARGETS)" \
 	    SDC_FILE=$(SPEED_SDC) NETLIST=$(SPEED)/final.v DATABASE=$(SPEED)/final.odb LAYOUT_DEF=$(SPEED)/final.def \

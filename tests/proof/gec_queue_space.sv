@@ -46,9 +46,11 @@ module gec_queue_space (
     wire [1:0]   logit_pass;
     wire [4:0]   logit_index;
     wire         mac_idle;
-    wire         code_valid;
-    wire [7:0]   code_byte;
-    wire         code_last;
+    wire         run_valid;
+    wire [7:0]   run_head;
+    wire         run_carry;
+    wire [17:0]  run_count;
+    wire         run_last;
     wire         coder_idle;
 
     gec_context u_context (
@@ -119,10 +121,12 @@ module gec_queue_space (
         .tbl_we          (tbl_we[4]),
         .tbl_addr        (tbl_addr),
         .tbl_wdata       (tbl_wdata[31:0]),
-        .code_valid      (code_valid),
-        .code_ready      (1'b1),
-        .code_byte       (code_byte),
-        .code_last       (code_last),
+        .run_valid       (run_valid),
+        .run_ready       (1'b1),
+        .run_head        (run_head),
+        .run_carry       (run_carry),
+        .run_count       (run_count),
+        .run_last        (run_last),
         .coder_idle      (coder_idle)
     );
 

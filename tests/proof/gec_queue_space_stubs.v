@@ -51,10 +51,12 @@ module gec_range_coder (
     input  wire [20:0] result_total,
     input  wire        result_last,
     output wire        result_pop,
-    output wire        code_valid,
-    output wire [7:0]  code_byte,
-    output wire        code_last,
-    input  wire        code_ready,
+    output wire        run_valid,
+    output wire [7:0]  run_head,
+    output wire        run_carry,
+    output wire [17:0] run_count,
+    output wire        run_last,
+    input  wire        run_ready,
     output wire        coder_busy
 );
 endmodule
