@@ -239,7 +239,8 @@ the code stays decodable by the reference model.
      - zero context, no children
      - EXCESS
      - continues, and TLAST on an excess byte closes it and also sets EARLY_LAST, because TLAST is not on the last byte of a level
-   * - a level that would hold more than 2048 entries
+   * - a level that would hold more than 2048 entries, also when TLAST then
+       discards that level
      - entries from index 2048 on are dropped
      - OVERFLOW
      - continues
@@ -287,6 +288,8 @@ independently of each other.
 * ARREADY stays 0 from the AR handshake until the R handshake.
 * Every response is OKAY (00) or SLVERR (10). An SLVERR write has no effect,
   with the one exception given in Resets, and an SLVERR read returns 0.
+* Every response is presented within two axil_clk cycles of the later of its
+  AW and W handshakes, or of its AR handshake.
 * A byte whose WSTRB bit is 0 is not written. A write with WSTRB 0 is OKAY
   and changes nothing, except that the last word of a table row still
   commits the row.
@@ -398,8 +401,9 @@ stays set.
      - BIAS_SHIFT
      - left shift of each INT16 bias before the addition, 0 to 15
 
-The counters are 32 bits wide and wrap. A read returns their value at one clk
-edge between the address handshake and the response.
+The counters are 32 bits wide and wrap. A read returns the value that the
+counter holds after one clk edge from the address handshake to the edge before
+the response.
 
 CODE_STALLS appears in release 1.1. In release 1.0 the address 0x001C is
 unmapped, so a read or a write there completes with SLVERR. The count is taken
@@ -615,8 +619,15 @@ the copy in use changes only at the next start. A subtree is therefore always
 coded with one configuration. If ENABLE is written 1 during STOPPING, the
 start waits until the core is STOPPED and idle, and no new subtree is accepted
 meanwhile. When ENABLE falls while no subtree is open, no further beat is
-accepted. If the node source never sends the TLAST of the open subtree, the
-core stays in STOPPING until a core reset.
+accepted. After a CTRL write that clears ENABLE, a beat accepted up to clk
+edge F + 2 (F as in Freezing the counters) can still open a subtree, which is
+coded before the core stops. No subtree opens later. If the node source never
+sends the TLAST of the open subtree, the core stays in STOPPING until a core
+reset.
+
+With the core STOPPED and idle, the configuration copy is taken at clk edge
+F + 1 of the CTRL write that sets ENABLE, so a SHIFTS write made after that
+write waits for the next start.
 
 Resets
 ======
@@ -647,7 +658,10 @@ Core reset:
   - Later than two axil_clk cycles after f1, it completes normally.
 
   An SLVERR access has no effect, except that a table row whose commit was in
-  progress when the reset began holds either its old or its new content.
+  progress when the reset began holds either its old or its new content, and
+  the staging register holds that commit's word.
+
+  A CTRL read follows the same times, with OKAY and 0 in place of SLVERR.
 
 * Other accesses proceed normally throughout.
 
@@ -689,6 +703,9 @@ Where requests meet
        accepted meanwhile
    * - ENABLE written 0 and then 1 at once
      - the core sees the 0 and stops in full before it starts again
+   * - table write while a stop completes
+     - order free until STATUS reads RUNNING 0, and OKAY after that while
+       ENABLE stays 0
    * - CTRL write during a core reset
      - SLVERR, and ENABLE and FREEZE stay 0
    * - access that needs the core, near the start or the end of a core reset

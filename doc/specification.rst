@@ -120,7 +120,7 @@ Range coder
 -----------
 
 The coder is the LZMA range encoder. Its state is a 33-bit ``low``, a 32-bit
-``range``, an 8-bit ``cache`` and a 16-bit ``pending`` count. At the start of
+``range``, an 8-bit ``cache`` and an 18-bit ``pending`` count. At the start of
 every subtree ``low = 0``, ``range = 0xFFFFFFFF``, ``cache = 0`` and
 ``pending = 1``. Each symbol is coded as follows::
 
@@ -144,7 +144,13 @@ every subtree ``low = 0``, ``range = 0xFFFFFFFF``, ``cache = 0`` and
 After the last symbol of a subtree the coder calls ``shift_low`` five times to
 flush, and the packet closes. The first byte of every packet is 0. Because
 ``r`` is at least 9 and ``freq`` at least 2, ``range`` is at least 18 after the
-multiply, so at most three shifts follow a symbol.
+multiply, so at most three shifts follow a symbol. A subtree of the largest
+size, 65,535 bytes, can therefore take ``pending`` to 1 + 3 x 65,535 + 4 =
+196,610 before the last flush shift releases it, which needs 18 bits.
+
+A shift that emits releases a run: the cache byte plus carry, then
+``pending - 1`` fill bytes, 0xFF or 0x00 after a carry. The run is as long as
+``pending``, so one release can hold any number of bytes up to 196,610.
 
 Node queue
 ==========
@@ -375,17 +381,28 @@ node beat b is accepted and F(b) the index of its first byte in the workload::
 
 where b0 is the first beat with F >= 128 and b1 the first beat with
 F >= N - 128, for N bytes in the workload. The figure must be at most 160.
+One exception is known and listed as a miss: a run of pending bytes far longer
+than about 12,800 bytes, followed at once by coding that emits a byte for
+nearly every symbol, stops the array once for about R / 8 - 1,600 cycles (see
+*Probability unit and range coder*). A 65,535-byte subtree with a run of
+65,536 bytes, followed by eight subtrees of 500 random bytes, gives 160.101.
 
 The array size is a parameter. L = 32 and L = 16 use 2 and 4 physical rows per
-logical row and take 288 and 576 cycles a symbol. Only L = 64 meets the
-throughput target, and it is the size built.
+logical row and take C = 288 and 576 cycles a symbol. At L = 32 and 16 the
+figure is within 2C / (F(b1) - F(b0)) of C, because the beat phase can move
+each end by one symbol time. Only L = 64 meets the throughput target, and it
+is the size built.
 
 Latency
 -------
 
 From idle, a subtree of n bytes sent at once must close with TLAST on
-``m_axis_code`` within 160n + 600 clk cycles of the acceptance of its first
-beat, with ``m_axis_code_tready`` high. The planned path is:
+``m_axis_code`` within Cn + 600 + ceil(R / 8) clk cycles of the acceptance of
+its first beat, with ``m_axis_code_tready`` high. C is 160, 288 or 576 cycles
+a symbol at L = 64, 32 or 16, and R is the length in bytes of the longest run
+that the coder releases in the subtree (the cache byte and the pending bytes
+of one shift), since the packer writes at most eight bytes a cycle. For
+ordinary data R is a few bytes. The planned path at L = 64 is:
 
 .. list-table::
    :header-rows: 1
@@ -454,16 +471,19 @@ probability unit takes the first logit of a symbol.
    * - probability unit and range coder
      - the probability unit with its bias SRAM, result queue and credit
        count, and the range coder
-     - from 8 edges before a symbol's first logit arrives until the symbol's
-       last code byte has been taken by the packer. It also runs for the
+     - from 8 edges before a symbol's first logit arrives until the coder
+       has handed the symbol's last run to the packer. It also runs for the
        edge that starts a symbol or writes the bias table, and while a
-       symbol is being popped or a code byte is held.
-     - while no logit is due and both units are empty. When nothing else is
-       in flight, it is stopped from the edge at which a packet's TLAST beat
-       leaves the block.
+       symbol is being popped or a run is offered to the packer.
+     - while no logit is due and both units are empty. The packer writes a
+       handed-over run on the free clock, so the gate can stop while the
+       last runs of a packet are still being written.
      - from -8, to at least 9 after the symbol's last logit
 
 In a sustained run, groups 0 and 1, chain 0 and the coder clock never stop.
+In the packer, the byte lanes of the beat being assembled load on each edge
+at which part of a run is written into them, one to eight bytes, and the
+spare beat register on each edge at which a full beat moves into it.
 
 Every gate is open while its domain is in reset. Each enable includes the
 inverted core reset, so each gated clock gives every edge from e3 to f2 of a
@@ -508,11 +528,24 @@ budget is the 160 cycles of a full slot.
    * - total per symbol
      - about 70
 
-The flush adds five ``shift_low`` steps at the end of a subtree. The coder
-hands one byte a cycle to the packer. A carry that releases a run of pending
-bytes takes one cycle a byte, and because a symbol adds at most three bytes
-the result queue absorbs such a run. The packer fills 64-bit beats and hands
-them to the output register slice at the east edge.
+The flush adds five ``shift_low`` steps at the end of a subtree. A shift that
+emits hands its whole run to the packer in one cycle, as a head byte (cache
+plus carry), a fill byte (0xFF, or 0x00 after a carry), a byte count of up to
+18 bits and a last flag. The packer writes a run into the current 64-bit beat,
+up to eight bytes a cycle, so a run of R bytes takes about R / 8 cycles, and
+hands full beats to the output register slice at the east edge.
+
+The packer holds the run that it is writing and up to eight short runs (seven
+bytes or fewer) in a hand-over FIFO. A long run is taken only when the FIFO is
+empty and no run is being written. The coder therefore waits on a shift that emits only when a long run
+follows a run still being written, or when eight short runs are waiting.
+Ordinary coding hands over at most three short runs a symbol, so the coder
+never waits. A long run released at a flush is written while the next subtree
+is coded, and the result queue and the FIFO cover about ten symbols of that
+subtree, so a run of up to about 12,800 bytes never stops the array (estimate
+from the queue depths). A longer run followed at once by subtrees that emit a
+byte for nearly every symbol stops the array for about R / 8 - 1,600 cycles,
+once (a listed miss, see *Throughput*).
 
 Counters
 ========
