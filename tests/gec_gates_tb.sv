@@ -38,9 +38,9 @@ package gec_gates_watch;
     QUEUE_BYTE,          // node queue model: byte taken, READ and FINISH
     QUEUE_READ,          // node queue model: WAIT
     QUEUE_NODE,          // node queue model: node emitted
-    OUTPUT_PACK,         // output model: code byte taken into the beat
+    OUTPUT_PACK,         // output model: run bytes written into the beat
     OUTPUT_SPARE,        // output model: beat pushed
-    CODER                // first before bias word 0 to last after each bias read, and code bytes taken
+    CODER                // first before bias word 0 to last after each bias read
   } rule_t;
 
   typedef struct {
@@ -830,9 +830,11 @@ module gec_gates_tb;
   // Output model
   // A beat that enters the port register at edge q, with the port free at q
   // and at q - 1, comes straight from the beat assembly, so it was pushed at
-  // q. With the port also free at q - 2 the spare was empty, so the last byte
-  // of that beat was taken at q - 1. Between two such pushes the assembly
-  // takes exactly the bytes of the later beat.
+  // q. With the port also free at q - 2 the spare was empty, so the last bytes
+  // of that beat were written at q - 1. Between two such pushes the assembly
+  // writes the bytes of the later beat, one to eight on each edge.
+  // The coder hands a run over before the packer writes it, and its gate can
+  // close meanwhile, so these edges are not load edges of the coder.
   function automatic bit port_free(int at);
     return !code_valid_seen[at] || code_ready_seen[at];
   endfunction
@@ -853,7 +855,6 @@ module gec_gates_tb;
         mark_rule(OUTPUT_SPARE, at, 0);
         if (same_epoch(at - 2, at) && port_free(at - 2)) begin
           mark_rule(OUTPUT_PACK, at, -1);
-          mark_rule(CODER, at, -1);
         end
         if (previous_push >= 0) begin
           pack_from.push_back(previous_push);
@@ -979,7 +980,7 @@ module gec_gates_tb;
         end
       end
 
-      // Beat assembly: as many gated edges between two pushes as the beat has bytes
+      // Beat assembly: one to b gated edges between two pushes for a beat of b bytes
       if (gate_table[gate].rule == OUTPUT_PACK) begin
         foreach (pack_from[window]) begin
           int edges = 0;
@@ -987,7 +988,7 @@ module gec_gates_tb;
             edges += ticked[gate][at];
           end
           loads++;
-          if (edges < pack_bytes[window]) begin
+          if (edges < 1 || edges > pack_bytes[window]) begin
             fail($sformatf("%s (%s): %0d edges from %0d to %0d for a beat of %0d bytes", gate_table[gate].key,
                            gate_table[gate].bank, edges, pack_from[window], pack_to[window], pack_bytes[window]));
           end
