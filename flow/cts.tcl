@@ -204,7 +204,7 @@ write_clock_report cts_built
 
 # Repair setup at the slow corner, then hold at both corners
 repair_timing -setup -setup_margin $place_setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $place_setup_margin
 
 # Repair the scan enable tree, freed from case analysis for this step
 # Held constant, its nets are skipped by repair, and timing repair may size

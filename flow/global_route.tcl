@@ -23,7 +23,7 @@ report_tns
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
 
 # Repair the scan enable tree, freed from case analysis for this step
 # Held constant, its nets are skipped by repair, and timing repair may size

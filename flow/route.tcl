@@ -35,7 +35,40 @@ report_wns
 report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+
+# Pad the ends that hold repair leaves under its margin
+# Repair buffers a net after its driver, so an input port whose loads share
+# little setup slack gets no buffer even where one load alone could take one.
+# Each such end gets a buffer in front of it alone, the fastest that lifts its
+# hold to the margin while its setup keeps the margin.
+set block [ord::get_db_block]
+set padded 0
+set unpadded {}
+foreach path [find_timing_paths -path_delay min -corner ff -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+        lappend unpadded [get_full_name $pin]
+        continue
+    }
+    lassign [[$block findInst [get_full_name [get_property $pin instance]]] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set done 0
+    foreach cell $hold_pad_cells {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name hold_pad]
+        if {[get_property $pin slack_min] >= $hold_margin && [get_property $pin slack_max] >= $route_setup_margin} {
+            set done 1
+            break
+        }
+        remove_buffers [list $buffer]
+    }
+    if {$done} {
+        incr padded
+    } else {
+        lappend unpadded [get_full_name $pin]
+    }
+}
+puts "route: $padded ends padded for hold, [llength $unpadded] left under the margin: $unpadded"
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1

@@ -130,6 +130,9 @@ foreach vt {L R} {
 # Hold margin (ps), for what routing and extraction take from hold slack
 set hold_margin 10
 
+# Buffers that pad a hold end after repair, fastest first
+set hold_pad_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+
 # Fill, in each Vt, since a filler must match the implant of its neighbours
 set fill_cells {}
 foreach vt {L R SL} {

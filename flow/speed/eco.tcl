@@ -1,4 +1,4 @@
-# Port path ECO
+# Port path and hold ECO
 
 source flow/settings.tcl
 source flow/queries.tcl
@@ -56,10 +56,11 @@ proc short_ports {} {
     return [lsort -real -index 0 $found]
 }
 
-# Return the worst hold slack through the output pins of a cell
+# Return the worst hold slack at any pin of a cell, since a register moved to
+# SLVT can also shorten the hold time at its own inputs
 proc cell_hold {name} {
     set worst 1e30
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
         set slack [get_property $pin slack_min]
         if {$slack ne "" && $slack < $worst} {
             set worst $slack
@@ -69,17 +70,87 @@ proc cell_hold {name} {
 }
 
 set short [short_ports]
-progress "[llength $short] port paths below $port_target ps without reconvergence credit"
+set short_before [llength $short]
+progress "$short_before port paths below $port_target ps without reconvergence credit"
 
 # Move every cell of each short path, the launching register included, to
 # SLVT of the same footprint, and keep the move only where the path gains
-# and hold stays above its margin. Clock buffers stay as they are.
+# and hold stays above its margin. Clock buffers stay as they are. The rounds
+# repeat while cells move, because a port's worst path can change to another
+# endpoint once its first path has gained.
 set swapped {}
-foreach entry $short {
-    lassign $entry slack port_name
-    set port [get_ports $port_name]
+for {set round 1} {$round <= 4 && [llength $short] > 0} {incr round} {
+    set moved [dict size $swapped]
+    foreach entry $short {
+        lassign $entry slack port_name
+        set port [get_ports $port_name]
+        set names {}
+        foreach point [get_property [port_path $port] points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set name [get_full_name [get_property $pin instance]]
+            if {$name ni $names} {
+                lappend names $name
+            }
+        }
+        foreach name $names {
+            if {[dict exists $swapped $name]} {
+                continue
+            }
+            set inst [$block findInst $name]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem vt]} {
+                continue
+            }
+            set twin [$database findMaster ${stem}SL]
+            if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
+                continue
+            }
+            set old [$master getName]
+            set old_slack [get_property [port_path $port] slack]
+            replace_cell $name ${stem}SL
+            if {[get_property [port_path $port] slack] <= $old_slack || [cell_hold $name] < $hold_margin} {
+                replace_cell $name $old
+                continue
+            }
+            dict set swapped $name $old
+        }
+    }
+    set short [short_ports]
+    set moved [expr {[dict size $swapped] - $moved}]
+    progress "round $round: $moved cells moved, [llength $short] port paths below the target"
+    if {$moved == 0} {
+        break
+    }
+}
+progress "[dict size $swapped] cells moved to SLVT"
+
+# Lift the hold ends left under the margin
+# A cell of such an end's path, nearest the end first, moves to the next
+# slower Vt of its footprint where the end gains, setup through the cell stays
+# above its floor and hold elsewhere through it does not fall under the
+# margin. Routing leaves such an end where even the fastest buffer in front
+# of it would cost more setup than the end has.
+proc cell_setup {name} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+sta::set_crpr_enabled 1
+set slower {SL L L R}
+set held {}
+foreach path [find_timing_paths -path_delay min -corner ff -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
     set names {}
-    foreach point [get_property [port_path $port] points] {
+    foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} {
             continue
@@ -89,38 +160,48 @@ foreach entry $short {
             lappend names $name
         }
     }
-    foreach name $names {
-        set inst [$block findInst $name]
-        set master [$inst getMaster]
-        if {[$master isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem vt]} {
+    foreach name [lreverse $names] {
+        if {[get_property $end slack_min] >= $hold_margin} {
+            break
+        }
+        set master [[$block findInst $name] getMaster]
+        if {[$master isBlock] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem vt]} {
             continue
         }
-        set twin [$database findMaster ${stem}SL]
+        set twin [$database findMaster $stem[dict get $slower $vt]]
         if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
             continue
         }
         set old [$master getName]
-        set old_slack [get_property [port_path $port] slack]
-        replace_cell $name ${stem}SL
-        if {[get_property [port_path $port] slack] <= $old_slack || [cell_hold $name] < $hold_margin} {
+        set old_end [get_property $end slack_min]
+        set old_cell [cell_hold $name]
+        replace_cell $name [$twin getName]
+        if {[get_property $end slack_min] <= $old_end || [cell_setup $name] < $hold_eco_setup_floor ||
+                [cell_hold $name] < min($old_cell, $hold_margin)} {
             replace_cell $name $old
             continue
         }
-        dict set swapped $name $old
+        dict set held $name $old
     }
 }
-progress "[dict size $swapped] cells moved to SLVT"
+progress "[dict size $held] cells moved to a slower Vt for hold"
 
 # Check the result
+sta::set_crpr_enabled 0
 set left [short_ports]
 set report [open $reports/eco.rpt w]
 puts $report "Port path ECO of $start/final.odb"
 puts $report ""
 puts $report "Target: every port path at SS $port_target ps without reconvergence credit"
-puts $report [format "Port paths below the target: %d before, %d after" [llength $short] [llength $left]]
+puts $report [format "Port paths below the target: %d before, %d after" $short_before [llength $left]]
 puts $report ""
 puts $report "Swapped to SLVT"
 dict for {name old} $swapped {
+    puts $report [format "  %-60s %s" [plain_name $name] $old]
+}
+puts $report ""
+puts $report "Moved to a slower Vt for hold"
+dict for {name old} $held {
     puts $report [format "  %-60s %s" [plain_name $name] $old]
 }
 puts $report ""

@@ -24,3 +24,7 @@ set port_target 10.0
 # Utilization
 # The speed grade may fill the fixed outline to 67%, as its goal allows.
 set utilization_tolerance 0.01
+
+# Setup (ps) that a cell moved to a slower Vt for hold must keep at SS: the
+# sign-off goal of 10 ps, and 1 ps for the difference between the timers
+set hold_eco_setup_floor 11.0
