@@ -6,9 +6,14 @@ The plan was reviewed twice before design work, each time by reading it
 against the statement of work and working concrete cases through it. Nothing
 was run in either review. Rows 1 to 10 come from the first review and rows 11
 to 16 from the second. Rows 18 to 22 come from a review of the plan of
-release 1.4 (*gec specification*, Power recovery of release 1.4), and rows 23
+release 1.4 (*gec specification*, Power recovery of release 1.4), rows 23
 to 27 from a review of the plan of release 1.5 (*gec specification*, Speed
-grade of release 1.5). Every fault below is settled in the plan, and
+grade of release 1.5), and rows 28 to 32 from a review of the range coder's
+run hand-over of release 1.6 (*gec specification*, Probability unit and range
+coder), which also ran simulations: a unit bench of the packer with runs of 1
+to 196,610 bytes under random, toggling and long-held TREADY, and directed
+subtrees for carries, beat ends, a core reset and a stop in the middle of a
+long run. Every fault below is settled in the plan, and
 *gec specification*, *gec interface* and *gec integration notes* describe the
 fixed design. Every bench run named below passes in the sign-off bench check
 recorded in ``runs/``, and the other checks are named with the run that made
@@ -286,3 +291,45 @@ them.
        write keep the timing of 1.4.
      - the locked bench's core-reset test on the 1.5 RTL and netlist (run
        047, bench and gate simulation at 625 ps)
+   * - 28
+     - The clock-gate bench counts one beat-assembly edge for each code byte
+       and needs the coder gate open before each beat's last byte. With runs
+       written up to eight bytes an edge, and the coder idle while the packer
+       writes a packet's last runs, it fails on correct RTL (7 edges for a
+       beat of 8 bytes; the coder gate closed at 4 load edges).
+     - serious
+     - The bench follows the specification's new text: one to b edges for a
+       beat of b bytes, and the coder's loads end with its coding.
+     - ``make speed_gates`` (clean RTL passes, both gate faults caught)
+   * - 29
+     - The symbol-queue proof still names the coder's byte ports, so it stops
+       at elaboration, and no target that CI or ``make signoff`` runs calls
+       it.
+     - serious
+     - Ports updated, and the proof joins the short checks of the build.
+     - ``make queue_proof`` in ``make speed_checks``
+   * - 30
+     - The specification still gives a 16-bit count, one byte a cycle and a
+       latency of 160n + 600, which a 65,535-byte subtree with a 65,536-byte
+       run exceeds (10,493,892 cycles against 10,486,200).
+     - serious
+     - The specification gives 18 bits, the run hand-over, and the bound
+       Cn + 600 + ceil(R / 8).
+     - ``make runs_bench`` (``runs_latency`` and ``runs_wrap`` check that
+       bound)
+   * - 31
+     - The clock-gating table says the coder gate runs until the last code
+       byte is taken and stops when TLAST leaves. With a 3,002-byte run it
+       stops 377 edges before TLAST.
+     - minor
+     - The table says the gate runs until the coder has handed over its last
+       run, and that the packer writes on the free clock.
+     - the clock-gate bench
+   * - 32
+     - The fault ``coder_pending_carry`` of the release 1.0 configuration no
+       longer applies to the coder.
+     - minor
+     - None at this commit: that configuration runs at tag v1.5. The same
+       fault (fill bytes forced to 0xFF) fails the main bench's
+       ``test=errors`` and ``test=corner_cases`` on the new RTL.
+     - the review's runs, not repeated in the build

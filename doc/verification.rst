@@ -423,6 +423,72 @@ so three faults damage those, and two damage a gate of the RTL.
        its last load
      - the clock-gate bench
 
+Release 1.6
+===========
+
+Release 1.6 changes the range coder and the packer (*gec specification*,
+Range coder and Probability unit and range coder) and the SRAM check derate
+of the constraints. The locked bench runs as in 1.5, and the bench of long
+pending runs, ``tests/gec_runs_tb.sv``, was written from *gec interface* and
+*gec specification* without reading the RTL. It loads tables that give every
+logit -128, so every frequency is 2 and the total 512, and steers each byte
+after a subtree's first to the symbol whose interval holds 2^32 - 1, so that
+no shift emits and ``pending`` grows by one a symbol. Its own coder, with a
+64-bit count, gives the expected packets, which are compared byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``test=runs_throughput``
+     - 31 subtrees of 300 bytes back to back, each ending in a run of about
+       300 bytes of 0xFF; the throughput figure within one symbol time at
+       each end of 160 (an extra bench of gec-1600)
+   * - ``test=runs_long``
+     - 4 subtrees of 4,000 bytes, each ending in a run of about 4,000 bytes;
+       the same figure
+   * - ``test=runs_latency``
+     - one subtree of 2,001 bytes from idle with a 2,002-byte run at the
+       flush; TLAST within 160n + 600 + ceil(R / 8) (an extra bench of
+       gec-1600)
+   * - ``test=runs_wrap``
+     - one subtree of 65,535 bytes whose count passes 65,535 (a run of
+       65,536 bytes at the flush); the packet and the same latency bound
+   * - ``test=runs_mixed``
+     - that subtree followed at once by eight subtrees of 500 random bytes;
+       the throughput figure. It fails (160.101), a listed miss.
+
+``make runs_bench`` runs all five, about 15 s of simulation, and reports
+``runs_mixed`` as open while its row stands in ``signoff/pending``. On the RTL
+of release 1.5, ``runs_throughput`` gave 160.216, ``runs_latency`` 322,265
+cycles against 321,011, and ``runs_wrap`` lost the run (packet byte 1 0xF8);
+on 1.6 they give 160.000, 320,510 and 10,493,892 cycles. The model's
+self-test codes the 65,535-byte subtree too, which the 16-bit limit of the
+model stopped at 65,536. ``make sram_check`` times one pin of each input kind
+of every SRAM in both modes with the check derate as written and set to 1,
+and requires 1.10 times the library time (55 ps); with the constraints of
+1.5 it failed every check.
+
+The faults of release 1.6 are ``[[fault]]`` entries of gec-1600, beside the
+five of 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - ``coder_count_16_bits``, the pending count 16 bits wide
+     - ``runs_wrap``
+   * - ``coder_runs_one_byte``, the packer writes one byte a cycle
+     - ``runs_latency``
+   * - ``coder_waits_for_runs``, the packer takes no run while one is being
+       written
+     - ``runs_long``
+   * - ``sram_checks_typical``, the functional constraints without the check
+       derate
+     - ``make sram_check``
+
 Known weaknesses
 ================
 
@@ -522,3 +588,14 @@ Known weaknesses
   and the crossings between the two clocks are not part of that proof.
 * The SRAMs have a typical timing view only and an estimated power, so their
   timing and the drop analysis are estimates.
+* The bench of long runs uses one table set (every frequency 2), so each
+  symbol shifts once. Runs built by two or three shifts a symbol, which a
+  large total allows, are not steered; a 65,535-byte subtree could then reach
+  a count of up to 196,610, which only the RTL's width and the model's
+  assertion cover. The estimate that a run of up to about 12,800 bytes never
+  stops the array assumes one hand-over a symbol and is not run.
+* ``runs_throughput`` and ``runs_latency`` count for coverage and mutants;
+  ``runs_long``, ``runs_wrap`` and ``runs_mixed`` run only in
+  ``make runs_bench``. No bench holds TREADY low while a long run is written;
+  the review of the change did, with a unit bench of the packer that is not
+  in the repository.
