@@ -130,6 +130,10 @@ foreach vt {L R} {
 # Hold margin (ps), for what routing and extraction take from hold slack
 set hold_margin 10
 
+# Hold ends under this slack (ps) after the routed repair are padded up to
+# it, 2 ps over the margin for what the sign-off timing reads lower at FF
+set hold_pad_target 12
+
 # Buffers that pad a hold end after repair, fastest first
 set hold_pad_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 

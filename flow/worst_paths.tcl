@@ -10,12 +10,12 @@ set corners [dict create $corner [dict get $corners $corner]]
 read_db $results/final.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 if {[info exists ::env(LAYOUT_HOOK)]} {
     source $::env(LAYOUT_HOOK)
 }
 read_spef -corner $corner $results/final.spef
+read_sdc $::env(SDC_FILE)
 
 # Name the floorplan region of a point: the column by the SRAMs' x, and the
 # height as a fraction of the core

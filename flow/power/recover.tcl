@@ -41,6 +41,9 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
 foreach scene [get_scenes] {
     read_spef -corner [get_name $scene] $start_spef
 }
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift constraints/gec_shift.sdc
+set_mode func
 set block [ord::get_db_block]
 progress "read $start_db"
 

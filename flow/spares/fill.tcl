@@ -43,6 +43,7 @@ write_spef $results/final.spef
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $results/final.spef
 }
+read_sdc $::env(SDC_FILE)
 report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $reports/route_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/route_hold.rpt
 unset_case_analysis [get_ports $scan_enable_port]

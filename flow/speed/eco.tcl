@@ -14,7 +14,6 @@ set start $::env(ECO_START_DIR)
 read_db $start/final.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 if {[info exists ::env(LAYOUT_HOOK)]} {
     source $::env(LAYOUT_HOOK)
@@ -22,6 +21,7 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $start/final.spef
 }
+read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set database [ord::get_db]
 set before_setup [worst_slack -max -corner ss]
@@ -127,7 +127,7 @@ for {set round 1} {$round <= 4 && [llength $short] > 0} {incr round} {
 }
 progress "[dict size $swapped] cells moved to SLVT"
 
-# Lift the hold ends left under the margin
+# Lift the hold ends left under the pad target
 # A cell of such an end's path, nearest the end first, moves to the next
 # slower Vt of its footprint where the end gains, setup through the cell stays
 # above its floor and hold elsewhere through it does not fall under the
@@ -147,7 +147,7 @@ proc cell_setup {name} {
 sta::set_crpr_enabled 1
 set slower {SL L L R}
 set held {}
-foreach path [find_timing_paths -path_delay min -corner ff -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -corner ff -slack_max $hold_pad_target -group_path_count 100 -endpoint_path_count 1] {
     set end [get_property $path endpoint]
     set names {}
     foreach point [get_property $path points] {
@@ -161,7 +161,7 @@ foreach path [find_timing_paths -path_delay min -corner ff -slack_max $hold_marg
         }
     }
     foreach name [lreverse $names] {
-        if {[get_property $end slack_min] >= $hold_margin} {
+        if {[get_property $end slack_min] >= $hold_pad_target} {
             break
         }
         set master [[$block findInst $name] getMaster]
@@ -235,5 +235,6 @@ write_spef $results/final.spef
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $results/final.spef
 }
+read_sdc $::env(SDC_FILE)
 write_clock_report eco
 write_summary eco

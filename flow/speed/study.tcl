@@ -27,6 +27,7 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
 }
 if {$extracted} {
     read_spef -corner $corner $::env(STUDY_SPEF)
+    read_sdc $::env(SDC_FILE)
 } else {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     estimate_parasitics -placement
