@@ -17,9 +17,14 @@ set recover_setup_target 15.0
 
 # Port path ECO
 # The hand-off timing model carries no clock reconvergence credit, which is
-# worth 6 to 23 ps on the port paths, so each port path must keep 10 ps at
-# SS without it.
-set port_target 10.0
+# worth 6 to 23 ps on the port paths, so each port path must keep its target
+# at SS without it. The target is the goal of 10 ps and 10 ps for the long
+# nets of the scan and code ports, which the sign-off extraction loads about
+# 8% more: sign-off read scan_in[12] to its chain's first register at +9.3 ps
+# where the flow read +19.5 ps. A port path that cannot reach the target
+# must still keep the floor, or the ECO stops.
+set port_target 20.0
+set port_floor 12.0
 
 # Utilization
 # The speed grade may fill the fixed outline to 67%, as its goal allows.
