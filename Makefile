@@ -448,10 +448,13 @@ define view_check
 	echo "== views_check $(1) $$result in $$(( $$(date +%s) - start )) s"
 endef
 
+# A check that fails and has its row views_check_NAME in signoff/pending is
+# reported open, and a listed check that passes fails the target, so that its
+# row is removed.
 views_check: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	@mkdir -p $(VIEW_CHECKS)/bin
 	@ln -sf $$(command -v sta) $(VIEW_CHECKS)/bin/sta
-	@failed=""; \
+	@failed=""; open=""; \
 	for corner in $(VIEW_CORNERS); do \
 	    rm -f $(VIEW_CHECKS)/reference_func_$$corner.rpt; \
 	    $(call view_check,reference_func_$$corner,env VIEW_MODE=func VIEW_CORNER=$$corner $(STA_RUN) flow/sdc_reference.tcl); \
@@ -466,11 +469,29 @@ views_check: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	done; \
 	$(call view_check,lef,$(PNR_RUN) flow/check_lef.tcl); \
 	cat $(VIEW_CHECKS)/liberty_*.txt > $(REPORTS)/views_liberty.rpt; \
+	for check in $$failed; do \
+	    if grep -qE "^views_check_$$check( |$$)" signoff/pending 2>/dev/null; then \
+	        echo "views_check: $$check failed, open in signoff/pending"; \
+	        failed=$$(echo " $$failed " | sed "s/ $$check / /"); \
+	        open="$$open $$check"; \
+	    fi; \
+	done; \
+	for row in $$(sed -n 's/^views_check_\([a-z_]*\).*/\1/p' signoff/pending 2>/dev/null); do \
+	    if [ -f $(VIEW_CHECKS)/$$row.log ] && grep -qE '^[a-z_]+: .*passed$$' $(VIEW_CHECKS)/$$row.log; then \
+	        echo "views_check: $$row passes, remove its row from signoff/pending"; \
+	        failed="$$failed $$row"; \
+	    fi; \
+	done; \
+	failed=$$(echo $$failed); \
 	if [ -n "$$failed" ]; then \
-	    echo "views_check: failed:$$failed"; \
+	    echo "views_check: failed: $$failed"; \
 	    exit 1; \
 	fi; \
-	echo "views_check: all passed"
+	if [ -n "$$open" ]; then \
+	    echo "views_check: passed but for the open$$open"; \
+	else \
+	    echo "views_check: all passed"; \
+	fi
 
 # Each check must fail, with its own message, on a view with one fault
 VIEW_FAULTS := pin_moved obstruction_missing node_delay wrong_clock wrong_corner
