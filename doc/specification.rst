@@ -539,8 +539,8 @@ The packer holds the run that it is writing and up to eight short runs (seven
 bytes or fewer) in a hand-over FIFO. A long run is taken only when the FIFO is
 empty and no run is being written. The coder therefore waits on a shift that emits only when a long run
 follows a run still being written, or when eight short runs are waiting.
-Ordinary coding hands over at most three short runs a symbol, so the coder
-never waits. A long run released at a flush is written while the next subtree
+Ordinary coding hands over at most three runs a symbol, each written within
+a few cycles, so the coder waits at most a few cycles of its budget. A long run released at a flush is written while the next subtree
 is coded, and the result queue and the FIFO cover about ten symbols of that
 subtree, so a run of up to about 12,800 bytes never stops the array (estimate
 from the queue depths). A longer run followed at once by subtrees that emit a
@@ -1435,6 +1435,17 @@ window, 26.96 pJ a cycle against 24.51 pJ for 1.4. Release 1.5 takes
 (4.18), other cells 7.57 pJ (7.37). The buffers of 1.0 cost about 0.2 pJ a
 cycle in the tree, and the flops and other cells about 0.2 pJ each; a
 breakdown by unit was not made for 1.5.
+
+Release 1.6 keeps these measures and adds three to the flow
+(``runs/050-coder-runs.rst``). Every hold repair keeps the setup margin of
+its stage. The routed stage and every later one read the constraints after
+the extracted wires, so that the port budgets count from the mean clock
+arrival of the extracted tree, as the sign-off timing does. After the routed
+repair, each end under 12 ps of hold (the margin and 2 ps for the sign-off
+timer) gets a buffer in front of it alone, and where even the fastest buffer
+would cost the end its setup margin, the end's register first moves to a
+faster Vt of the same footprint. The ECO also moves a cell of a path still
+under 12 ps of hold to a slower Vt where setup through it keeps 11 ps.
 
 Budgets at 625 ps. The node stream keeps 625 - 290 - 22 = 313 ps inside the
 block, the code stream 238 ps, AXI4-Lite 1,250 - 800 - 22 = 428 ps and the
