@@ -470,8 +470,10 @@ of every SRAM in both modes with the check derate as written and set to 1,
 and requires 1.10 times the library time (55 ps); with the constraints of
 1.5 it failed every check.
 
-The faults of release 1.6 are ``[[fault]]`` entries of gec-1600, beside the
-five of 1.5.
+The faults of release 1.6 are ``[[fault]]`` entries of gec-1600, beside four
+of the five of 1.5. The fault ``speed_tree_of_1.4`` was dropped: with the flow
+of 1.6 the clock buffers of 1.4 route at +11.7 ps of setup at SS in the
+sign-off timing (the fault's run in run 053), so no slack fails on it.
 
 .. list-table::
    :header-rows: 1

@@ -13,20 +13,20 @@ gec,synth_cells,52291
 gec,timed_endpoints,55978
 gec,wire_length_um,465652
 gec-1600,bench_cycles_per_symbol,160
-gec-1600,cell_area_um2,10043.6
+gec-1600,cell_area_um2,10172.6
 gec-1600,core_area_um2,49335.8
 gec-1600,die_area_um2,51314.7
 gec-1600,excepted_endpoints,0
 gec-1600,exceptions,2
-gec-1600,hold_slack_ns,0.013019
+gec-1600,hold_slack_ns,0.011215
 gec-1600,period_ns,0.625
-gec-1600,power_mw,132.053
-gec-1600,setup_slack_ns,0.013754
-gec-1600,stdcell_energy_nj,3230.44
-gec-1600,stdcell_power_mw,40.1772
-gec-1600,synth_cells,52359
-gec-1600,timed_endpoints,56182
-gec-1600,wire_length_um,469272
+gec-1600,power_mw,132.838
+gec-1600,setup_slack_ns,0.014577
+gec-1600,stdcell_energy_nj,3293.15
+gec-1600,stdcell_power_mw,40.9583
+gec-1600,synth_cells,52859
+gec-1600,timed_endpoints,56618
+gec-1600,wire_length_um,474843
 gec-eco1,bench_cycles_per_symbol,160
 gec-eco1,cell_area_um2,9715.76
 gec-eco1,core_area_um2,49335.8

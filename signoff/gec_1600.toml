@@ -130,21 +130,13 @@ committed = "views/1.6/gec_*.lib"
 built = "$build/gec_1600/views/gec_*.lib"
 
 # Faults
-# The speed change is in the constraints, the clock tree and the recovery
-# target, so each fault damages one of them in the copy and rebuilds what it
-# touches. The clock-gate faults damage the copy of the RTL, and only the
-# clock-gate bench of every gate can see them.
+# The speed change is in the constraints and the recovery target, so each
+# fault damages one of them in the copy and rebuilds what it touches. The
+# clock-gate faults damage the copy of the RTL, and only the clock-gate bench
+# of every gate can see them.
 [[fault]]
 patch = "tests/faults/speed_constraints_of_1.4.patch"
 fails = "sdc"
-
-# The layout with the tree of 1.4 is judged as routed, ahead of recovery,
-# spares and the port path ECO, which cannot make its slack positive.
-[[fault]]
-patch = "tests/faults/speed_tree_of_1.4.patch"
-build = "make speed_route && cp build/gec_1600/layout/final.def build/gec_1600/final.def"
-fails = "slack"
-needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*", "$build/gec_1600/layout/synth.v", "$build/gec_1600/layout/synth_stages/*", "$build/gec_1600/layout/stamps/*"]
 
 # The recovered layout is judged with its spares, ahead of the port path
 # ECO, which stops on the short port paths that such a recovery leaves.
