@@ -4,10 +4,10 @@ gec integration notes
 
 gec is a flat ASAP7 hard macro of 277.452 x 184.950 um that codes lidar octree
 occupancy bytes into a range-coded stream. It contains eleven SRAM macros and
-runs its core at 1.375 GHz, or at 1.6 GHz in the speed grade of release
-1.5. The node stream enters on the west edge, the code stream leaves on the
-east edge, and AXI4-Lite, the clocks, the resets and scan are on the north
-edge. The ports and registers are specified in
+runs its core at 1.375 GHz, or at 1.6 GHz in the speed grade of releases
+1.5 and 1.6. The node stream enters on the west edge, the code stream leaves
+on the east edge, and AXI4-Lite, the clocks, the resets and scan are on the
+north edge. The ports and registers are specified in
 *gec interface*.
 
 The figures below come from release run 018: the routed layout of commit
@@ -15,9 +15,60 @@ The figures below come from release run 018: the routed layout of commit
 with ``--release``. The layout equals that of commit a53a498 (run 011).
 Release 1.1 changes the block by an ECO on that layout, release 1.2 adds
 spare cells to the layout of 1.1, and release 1.3 rewires some of them in
-metal only. Release 1.4 lays the block out again with less power, and
-release 1.5 is its 1.6 GHz speed grade. The sections below give what each
-changes for you.
+metal only. Release 1.4 lays the block out again with less power,
+release 1.5 is its 1.6 GHz speed grade, and release 1.6 mends its range coder
+and SRAM check timing, laid out again at 1.6 GHz. The sections below give
+what each changes for you, the latest first.
+
+Release 1.6
+===========
+
+Release 1.6 is the block at 1.6 GHz again, with the range coder's pending
+count widened, long runs of pending bytes written up to eight bytes a cycle,
+and the SRAM setup and hold times timed with their 10%. It fits the place of
+1.0 to 1.5 in the SoC.
+
+What stays as it was in release 1.5:
+
+* the pins, the outline and the power grid, so the abstract LEF of 1.6 is
+  byte for byte ``views/gec.lef``;
+* the clocks (clk at 625 ps, axil_clk at 1,250 ps, divided by two outside the
+  block), the port budgets, the register map and the reset minimums;
+* the code of every subtree, byte for byte, wherever 1.5 coded it right.
+
+What changes:
+
+* Long subtrees. A subtree of up to 65,535 bytes is coded right whatever run
+  of pending bytes it builds; 1.5 lost a run that took the count past 65,535.
+* The code stream. A long run of pending bytes now leaves as full beats back
+  to back, up to eight bytes a cycle, where 1.5 assembled one byte a cycle.
+  Latency from idle is within Cn + 600 + ceil(R / 8) clk cycles, with R the
+  longest run in the subtree (*gec specification*, Latency).
+* The Liberty models, in ``views/1.6``, have the same arcs as 1.5. Their
+  setup and hold to the SRAMs now carry the 10% that the SRAM's typical view
+  leaves out. Timed with these models and the hand-off constraints, the
+  code-stream outputs keep +22.9 ps and the scan outputs +19.0 ps at SS
+  (1.5: +8.9 and +6.0 ps), because the ECO now aims every port path at
+  20 ps without clock reconvergence credit. The hand-off constraints count
+  the port budgets from the mean clock arrival that the place-and-route
+  timer computes; OpenSTA computes it about 2 ps later at SS, so it reads
+  the hold of the inputs at SS about 2 ps lower (a listed miss of the view
+  check).
+* Power for your budget (sign-off power check at TT, workload activity,
+  SRAM share an estimate). Over the coding phase of the workload
+  the block takes 132.84 mW at 1.6 GHz, 40.96 mW of it in the standard cells
+  (1.5: 132.05 and 40.18 mW): flops 21.18, clock tree 7.12 and other cells
+  12.65 mW. The coding phase takes 80,402 ns, so the standard cells use
+  3,293 nJ against 3,230 nJ in 1.5, and the block 10,680 nJ.
+* Static drop: 1.44% on VDD and 1.84% on VSS, against 1.46% and 1.83%.
+* Scan: 16 chains, 14 of 850 flops, one of 847 and the axil_clk chain of 460
+  (1.5: 843, 836 and 460), since the packer's run register and queue, less the
+  coder's byte emitter, add 109 flops. Shift stays at 100 MHz.
+* Throughput stays at 160 clk cycles a symbol on ordinary data. A run far
+  longer than about 12,800 bytes, followed at once by subtrees that emit a
+  byte for nearly every symbol, holds the array once, for about R / 8 -
+  1,600 cycles (160.101 cycles a symbol for a 65,536-byte run followed by
+  eight random subtrees of 500 bytes).
 
 Release 1.5
 ===========
@@ -705,8 +756,9 @@ changed.
      - the routed layout
    * - Liberty, SS and FF
      - timing model of the ports at SS (0.63 V, 100 C) and at FF
-     - SRAM timing views at the typical corner only, derated by 10% each way,
-       so figures through an SRAM are estimates
+     - SRAM timing views at the typical corner only, with their delays
+       derated by 10% each way and, from release 1.6, their setup and hold
+       times raised by 10%, so figures through an SRAM are estimates
    * - netlist
      - Verilog netlist after routing, with the scan chains
      - 

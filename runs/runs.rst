@@ -558,3 +558,63 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 63,502 (1.5)
      - 
+   * - 050
+     - working trees of a87314d to 225163c
+     - the range coder's count and run hand-over, the SRAM check derate,
+       and three layouts to the port path ECO: -0.7/+12.8 routed, then with
+       setup kept by hold repair, then with padding and the hold ECO
+       (``runs/050-coder-runs.rst``)
+     - +11.2 (flow)
+     - 0
+     - +32.1 / +10.1 (flow)
+     - 0
+     - 0 router
+     - 64,354
+     - 
+   * - 051
+     - layout of 225163c
+     - whole sign-off run of gec-1600: every check passed, hold goal failed
+       at +5.1 ps FF (the flow read +10.1); stopped in its faults
+     - +14.6
+     - 0
+     - +23.3 / +5.1
+     - 0
+     - 0 router
+     - 64,354
+     - 
+   * - 052
+     - layout of 00b7496
+     - whole sign-off run after the constraints were read after the wires:
+       hold +11.8 ps FF, setup +9.3 ps SS on a scan input; stopped after
+       its timing checks
+     - +9.3
+     - 0
+     - / +11.8
+     - 0
+     - 0 router
+     - 64,348
+     - 
+   * - 053
+     - layout of 1de02d7
+     - whole sign-off run of gec-1600 with --record: every check and goal
+       passed, faults 8 of 9 (the clock tree of 1.4 now routes at +11.65 ps
+       and was dropped) (``runs/053-speed-signoff.rst``)
+     - +14.6
+     - 0
+     - +23.3 / +11.2
+     - 0
+     - 0 router
+     - 64,348
+     - 
+   * - 054
+     - clean clone of 725567b
+     - CI: model, array sizes, layout, early check, sign-off CI checks, short
+       checks, clock-gate bench, bench of long runs; passed in 1,205 s; final
+       DEF equal to run 053's
+     - +14.6
+     - 0
+     - 
+     - 0
+     - 0 router
+     - 64,348
+     - 
