@@ -1445,7 +1445,10 @@ repair, each end under 12 ps of hold (the margin and 2 ps for the sign-off
 timer) gets a buffer in front of it alone, and where even the fastest buffer
 would cost the end its setup margin, the end's register first moves to a
 faster Vt of the same footprint. The ECO also moves a cell of a path still
-under 12 ps of hold to a slower Vt where setup through it keeps 11 ps.
+under 12 ps of hold to a slower Vt where setup through it keeps 11 ps, and it
+aims every port path at 20 ps without reconvergence credit and stops under
+12 ps, because the sign-off extraction loads the long nets of the scan and
+code ports about 8% more than the flow's (``runs/052-speed-signoff.rst``).
 
 Budgets at 625 ps. The node stream keeps 625 - 290 - 22 = 313 ps inside the
 block, the code stream 238 ps, AXI4-Lite 1,250 - 800 - 22 = 428 ps and the
