@@ -537,15 +537,16 @@ hands full beats to the output register slice at the east edge.
 
 The packer holds the run that it is writing and up to eight short runs (seven
 bytes or fewer) in a hand-over FIFO. A long run is taken only when the FIFO is
-empty and no run is being written. The coder therefore waits on a shift that emits only when a long run
-follows a run still being written, or when eight short runs are waiting.
-Ordinary coding hands over at most three runs a symbol, each written within
-a few cycles, so the coder waits at most a few cycles of its budget. A long run released at a flush is written while the next subtree
-is coded, and the result queue and the FIFO cover about ten symbols of that
-subtree, so a run of up to about 12,800 bytes never stops the array (estimate
-from the queue depths). A longer run followed at once by subtrees that emit a
-byte for nearly every symbol stops the array for about R / 8 - 1,600 cycles,
-once (a listed miss, see *Throughput*).
+empty and no run is being written. The coder therefore waits on a shift that
+emits only when a long run follows a run still being written, or when eight
+short runs are waiting. Ordinary coding hands over at most three runs a
+symbol, each written within a few cycles, so the coder waits at most a few
+cycles of its budget. A long run released at a flush is written while the next
+subtree is coded, and the result queue and the FIFO cover about ten symbols of
+that subtree, so a run of up to about 12,800 bytes never stops the array
+(estimate from the queue depths). A longer run followed at once by subtrees
+that emit a byte for nearly every symbol stops the array for about R / 8 -
+1,600 cycles, once (a listed miss, see *Throughput*).
 
 Counters
 ========
