@@ -618,3 +618,16 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 64,348
      - 
+   * - 055
+     - clean clone built at 725567b, brought to 648f717
+     - release 1.6: make signoff --release, SIGNOFF PASS (31 checks, faults
+       8 of 8, record 17 of 17), short checks, view checks (one listed open),
+       clock-gate bench and bench of long runs (one listed open); final DEF
+       equal to run 053's (``runs/055-release-1.6.rst``)
+     - +14.6
+     - 0
+     - +23.3 / +11.2
+     - 0
+     - 0 router
+     - 64,348
+     - 
