@@ -1437,7 +1437,9 @@ window, 26.96 pJ a cycle against 24.51 pJ for 1.4. Release 1.5 takes
 cycle in the tree, and the flops and other cells about 0.2 pJ each; a
 breakdown by unit was not made for 1.5.
 
-Release 1.6 keeps these measures and adds three to the flow
+The timing study and the lockstep check named above run at tag ``v1.5``,
+since the build now makes release 1.6 alone. Release 1.6 keeps these
+measures and adds three to the flow
 (``runs/050-coder-runs.rst``). Every hold repair keeps the setup margin of
 its stage. The routed stage and every later one read the constraints after
 the extracted wires, so that the port budgets count from the mean clock

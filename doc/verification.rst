@@ -426,6 +426,11 @@ so three faults damage those, and two damage a gate of the RTL.
 Release 1.6
 ===========
 
+The build now makes release 1.6 alone. The checks that the sections of
+releases 1.1 to 1.5 name and that it no longer runs (those of the ECO, the
+spare cells and the metal fix, the power reference, the lockstep of 1.4 and
+the timing study of 1.5) run at tag ``v1.5``.
+
 Release 1.6 changes the range coder and the packer (*gec specification*,
 Range coder and Probability unit and range coder) and the SRAM check derate
 of the constraints. The locked bench runs as in 1.5, and the bench of long
