@@ -631,3 +631,14 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 64,348
      - 
+   * - 056
+     - clean clone of e84e611
+     - CI of release 1.6 after its records: passed in 1,106 s, final DEF
+       equal to run 053's
+     - +14.6
+     - 0
+     - 
+     - 0
+     - 0 router
+     - 64,348
+     - 
