@@ -618,8 +618,7 @@ A write to SHIFTS is always accepted, and the register changes at once, but
 the copy in use changes only at the next start. A subtree is therefore always
 coded with one configuration. If ENABLE is written 1 during STOPPING, the
 start waits until the core is STOPPED and idle, and no new subtree is accepted
-meanwhile. When ENABLE falls while no subtree is open, no further beat is
-accepted. After a CTRL write that clears ENABLE, a beat accepted up to clk
+meanwhile. After a CTRL write that clears ENABLE, a beat accepted up to clk
 edge F + 2 (F as in Freezing the counters) can still open a subtree, which is
 coded before the core stops. No subtree opens later. If the node source never
 sends the TLAST of the open subtree, the core stays in STOPPING until a core
@@ -703,7 +702,7 @@ Where requests meet
        accepted meanwhile
    * - ENABLE written 0 and then 1 at once
      - the core sees the 0 and stops in full before it starts again
-   * - table write while a stop completes
+   * - table write after the last code beat of a stop has been transferred
      - order free until STATUS reads RUNNING 0, and OKAY after that while
        ENABLE stays 0
    * - CTRL write during a core reset
