@@ -296,6 +296,16 @@ module gec (
     wire [1:0]  logit_pass;
     wire [4:0]  logit_index;
 
+    // Code queue accesses to weight SRAMs 2 and 3
+    wire        queue_request;
+    wire        queue_write;
+    wire        queue_sram;
+    wire [7:0]  queue_row;
+    wire [73:0] queue_wdata;
+    wire        queue_access;
+    wire        queue_rdata_valid;
+    wire [73:0] queue_rdata;
+
     gec_mac_array u_mac (
         .clk              (clk),
         .core_rst_n       (core_rst_n),
@@ -308,6 +318,14 @@ module gec (
         .tbl_addr         (tbl_addr),
         .tbl_wdata        (tbl_wdata[127:0]),
         .coder_credit     (coder_credit),
+        .queue_request    (queue_request),
+        .queue_write      (queue_write),
+        .queue_sram       (queue_sram),
+        .queue_row        (queue_row),
+        .queue_wdata      (queue_wdata),
+        .queue_access     (queue_access),
+        .queue_rdata_valid (queue_rdata_valid),
+        .queue_rdata      (queue_rdata),
         .sym_start        (sym_start),
         .logit_soon       (logit_soon),
         .logit_valid      (logit_valid),
@@ -367,6 +385,14 @@ module gec (
         .run_carry          (run_carry),
         .run_count          (run_count),
         .run_last           (run_last),
+        .queue_request      (queue_request),
+        .queue_write        (queue_write),
+        .queue_sram         (queue_sram),
+        .queue_row          (queue_row),
+        .queue_wdata        (queue_wdata),
+        .queue_access       (queue_access),
+        .queue_rdata_valid  (queue_rdata_valid),
+        .queue_rdata        (queue_rdata),
         .m_axis_code_tdata  (m_axis_code_tdata),
         .m_axis_code_tkeep  (m_axis_code_tkeep),
         .m_axis_code_tlast  (m_axis_code_tlast),

@@ -14,6 +14,14 @@ module gec_mac_array #(
     input  wire [7:0]   tbl_addr,
     input  wire [127:0] tbl_wdata,
     input  wire         coder_credit,
+    input  wire         queue_request,
+    input  wire         queue_write,
+    input  wire         queue_sram,
+    input  wire [7:0]   queue_row,
+    input  wire [73:0]  queue_wdata,
+    output wire         queue_access,
+    output wire         queue_rdata_valid,
+    output wire [73:0]  queue_rdata,
     output wire         sym_start,
     output wire         logit_soon,
     output wire         logit_valid,
@@ -168,20 +176,47 @@ module gec_mac_array #(
         end
     endgenerate
 
+    wire [3:0] read_next = issue_valid ? read_masks[4*combo_next +: 4] : 4'b0000;
+    wire [7:0] row_next = issue_hidden ? {3'b000, issue_row} : {issue_pass + 3'd1, issue_row};
+
     always @(posedge clk) begin
         if (!core_rst_n) begin
             sram_read_q <= 4'b0000;
-        end else if (issue_valid) begin
-            sram_read_q <= read_masks[4*combo_next +: 4];
         end else begin
-            sram_read_q <= 4'b0000;
+            sram_read_q <= read_next;
         end
     end
 
     always @(posedge clk) begin
         if (issue_valid) begin
-            sram_row_q <= issue_hidden ? {3'b000, issue_row} : {issue_pass + 3'd1, issue_row};
+            sram_row_q <= row_next;
             activation_source_q <= issue_hidden ? context_element : hidden_element;
+        end
+    end
+
+    // Grant code queue accesses in free cycles of weight SRAMs 2 and 3
+    // A grant needs both SRAMs free in the next cycle, because they share
+    // their address, and no queue access in this one, so that the queue's
+    // request register is never used twice.
+    reg [1:0] queue_access_q;
+    reg       queue_write_q;
+    reg [1:0] queue_read_q;
+
+    wire queue_grant = queue_request & ~read_next[2] & ~read_next[3] & ~(|queue_access_q);
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            queue_access_q <= 2'b00;
+            queue_read_q <= 2'b00;
+        end else begin
+            queue_access_q <= {queue_grant & queue_sram, queue_grant & ~queue_sram};
+            queue_read_q <= queue_access_q & {2{~queue_write_q}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (queue_grant) begin
+            queue_write_q <= queue_write;
         end
     end
 
@@ -192,7 +227,12 @@ module gec_mac_array #(
     wire [127:0] weight_rdata3;
 
     wire       table_write = |tbl_we;
+    wire       queue_any = |queue_access_q;
     wire [7:0] weight_addr = table_write ? tbl_addr : sram_row_q;
+    wire [7:0] upper_addr = table_write ? tbl_addr : (queue_any ? queue_row : sram_row_q);
+
+    // Queue entries take the low bits of an SRAM 2 or 3 row
+    wire [127:0] upper_wdata = {tbl_wdata[127:74], queue_any ? queue_wdata : tbl_wdata[73:0]};
 
     gec_sram_256x128 u_weight0 (
         .clk   (clk),
@@ -214,21 +254,26 @@ module gec_mac_array #(
 
     gec_sram_256x128 u_weight2 (
         .clk   (clk),
-        .ce    (sram_read_q[2] | tbl_we[2]),
-        .we    (tbl_we[2]),
-        .addr  (weight_addr),
-        .wdata (tbl_wdata),
+        .ce    (sram_read_q[2] | tbl_we[2] | queue_access_q[0]),
+        .we    (tbl_we[2] | (queue_access_q[0] & queue_write_q)),
+        .addr  (upper_addr),
+        .wdata (upper_wdata),
         .rdata (weight_rdata2)
     );
 
     gec_sram_256x128 u_weight3 (
         .clk   (clk),
-        .ce    (sram_read_q[3] | tbl_we[3]),
-        .we    (tbl_we[3]),
-        .addr  (weight_addr),
-        .wdata (tbl_wdata),
+        .ce    (sram_read_q[3] | tbl_we[3] | queue_access_q[1]),
+        .we    (tbl_we[3] | (queue_access_q[1] & queue_write_q)),
+        .addr  (upper_addr),
+        .wdata (upper_wdata),
         .rdata (weight_rdata3)
     );
+
+    // Hand queue read data to the head register, which captures it
+    assign queue_access = queue_any;
+    assign queue_rdata_valid = |queue_read_q;
+    assign queue_rdata = queue_read_q[1] ? weight_rdata3[73:0] : weight_rdata2[73:0];
 
     wire [511:0] weight_rdata = {weight_rdata3, weight_rdata2, weight_rdata1, weight_rdata0};
 
