@@ -553,7 +553,7 @@ spare_check:
 # both are timed against the 625 ps constraints. The stages above run on them
 # with the speed settings, then the Vt recovery, the spare cells, the port
 # path ECO, the GDS and the views.
-RELEASE := 1.6
+RELEASE := 1.7
 SPEED := $(BUILD)/gec_1600
 SPEED_LAYOUT := $(SPEED)/layout
 SPEED_REPORTS := $(SPEED)/reports
@@ -765,13 +765,16 @@ speed_gates: $(SPEED)/design.json
 # Long runs of pending bytes at the block's ports: the throughput of subtrees
 # whose code ends in a run of about 300 and of about 4,000 bytes, the latency
 # of one with a run of 2,002 bytes, a run of 65,536 bytes past a 16-bit count,
-# and the throughput when subtrees of random bytes follow that run at once
+# the throughput when subtrees of random bytes or of one byte follow that run at
+# once (and of the one-byte subtrees alone), and that run and random subtrees
+# with the code stream held in random stretches and once long enough to fill
+# the code queue
 # A test that fails and has its row in signoff/pending is reported open; a
 # listed test that passes fails the target, so that its row is removed.
 .PHONY: runs_bench
 RUNS_RTL ?= $(SPEED_RTL)
 RUNS_WORK ?= $(SPEED)/checks/runs
-RUNS_TESTS := runs_throughput runs_long runs_latency runs_wrap runs_mixed
+RUNS_TESTS := runs_throughput runs_long runs_latency runs_wrap runs_mixed runs_packets runs_single runs_stall
 runs_bench: $(SPEED)/design.json $(SIM_MODELS)/cells.v
 	@mkdir -p $(RUNS_WORK)
 	@printf '%s\n' $(SIM_SRAMS) tb/models/ICGx1_ASAP7_75t_L.v $(RUNS_RTL) tests/gec_runs_tb.sv > $(RUNS_WORK)/files.f

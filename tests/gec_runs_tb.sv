@@ -40,6 +40,20 @@ module gec_runs_tb;
   localparam int MIXED_SUBTREES = 8;
   localparam int MIXED_LENGTH = 500;
   localparam int MIXED_SEED = 7;
+  localparam int PACKET_SUBTREES = 400;
+  localparam int PACKETS_SEED = 11;
+
+  // Code stream backpressure
+  localparam int STALL_SEED = 13;
+  localparam int STRETCH_LONGEST = 40;
+  localparam int STALL_DELAY = 2000;
+  localparam int HOLD_SHORTEST = 100 * SYMBOL_CYCLES;
+  localparam int QUIET_CYCLES = 1000;
+
+  // Random bytes code to about one byte a symbol, so the 257 entries of the
+  // code queue take about 2,060 symbols (330,000 cycles) to fill. Hold TREADY
+  // low well past that, so that the full queue must hold the coder.
+  localparam int STALL_LOW_CYCLES = 480_000;
 
   // Clocks
   logic   clk = 1'b0;
@@ -455,6 +469,46 @@ module gec_runs_tb;
       check_code_beat();
   end
 
+  // Hold a waiting code beat to the AXI4-Stream rule
+  bit          code_waiting = 1'b0;
+  longint      waiting_cycles = 0;
+  logic [63:0] waiting_data;
+  logic [7:0]  waiting_keep;
+  logic        waiting_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      code_waiting = 1'b0;
+    end else begin
+      if (code_waiting && m_axis_code_tvalid !== 1'b1)
+        fail($sformatf("packet %0d: TVALID fell at byte %0d before the transfer", packets_closed, packet_offset));
+      if (code_waiting && (m_axis_code_tdata !== waiting_data || m_axis_code_tkeep !== waiting_keep
+                           || m_axis_code_tlast !== waiting_last))
+        fail($sformatf("packet %0d: beat at byte %0d changed before the transfer, %h/%h/%b to %h/%h/%b",
+                       packets_closed, packet_offset, waiting_data, waiting_keep, waiting_last, m_axis_code_tdata,
+                       m_axis_code_tkeep, m_axis_code_tlast));
+      code_waiting = m_axis_code_tvalid && !m_axis_code_tready;
+      if (code_waiting)
+        waiting_cycles++;
+      waiting_data = m_axis_code_tdata;
+      waiting_keep = m_axis_code_tkeep;
+      waiting_last = m_axis_code_tlast;
+    end
+  end
+
+  // Note the first beat of 0xFF bytes of the first packet
+  longint bulk_cycle = -1;
+  longint stall_first = -1;
+  longint stall_end = -1;
+
+  always @(posedge clk) begin
+    if (rst_n && bulk_cycle < 0 && packets_closed == 0 && m_axis_code_tvalid === 1'b1
+        && m_axis_code_tdata === '1 && m_axis_code_tkeep === 8'hFF) begin
+      bulk_cycle = cycle;
+      progress("first beat of 0xFF bytes of the first packet at the port");
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Steps
 
@@ -599,15 +653,10 @@ module gec_runs_tb;
     check_latency(WRAP_LENGTH, run);
   endtask
 
-  // A 65,535-byte subtree whose flush releases a run of 65,536 bytes, then
-  // subtrees of random bytes, which hand the packer a run of one byte for
-  // nearly every symbol while it writes the long run
-  task automatic runs_mixed();
-    range_coder   coder = new(1'b1);
+  // Queue the steered 65,535-byte subtree, whose flush releases a run of 65,536 bytes
+  function automatic void queue_wrap_subtree(input range_coder coder);
     byte unsigned symbols [$];
     int           first_byte;
-    int           seed = MIXED_SEED;
-    int           total_bytes = WRAP_LENGTH + MIXED_SUBTREES * MIXED_LENGTH;
     longint unsigned run;
 
     first_byte = best_first_byte(0, 255, WRAP_SEARCH_LENGTH);
@@ -616,17 +665,36 @@ module gec_runs_tb;
     queue_subtree(symbols, 0);
     progress($sformatf("steered subtree of %0d bytes from byte %0d, flush releases %0d bytes", WRAP_LENGTH, first_byte,
                        run));
-    for (int subtree = 0; subtree < MIXED_SUBTREES; subtree++) begin
+  endfunction
+
+  // Queue subtrees of random bytes behind whatever is queued
+  function automatic void queue_random_subtrees(input range_coder coder, input int subtrees, input int length,
+                                                input int first_index, input int seed);
+    byte unsigned symbols [$];
+    int           state = seed;
+
+    for (int subtree = 0; subtree < subtrees; subtree++) begin
       coder.start();
       symbols.delete();
-      for (int index = 0; index < MIXED_LENGTH; index++) begin
-        symbols.push_back(byte'($random(seed)));
+      for (int index = 0; index < length; index++) begin
+        symbols.push_back(byte'($random(state)));
         coder.encode(longint'(FREQUENCY * symbols[index]), longint'(FREQUENCY), longint'(TOTAL));
       end
       void'(coder.flush());
       later_packets.push_back(coder.bytes);
-      queue_subtree(symbols, WRAP_LENGTH + subtree * MIXED_LENGTH);
+      queue_subtree(symbols, first_index + subtree * length);
     end
+  endfunction
+
+  // A 65,535-byte subtree whose flush releases a run of 65,536 bytes, then
+  // subtrees of random bytes, which hand the packer a run of one byte for
+  // nearly every symbol while it writes the long run
+  task automatic runs_mixed();
+    range_coder   coder = new(1'b1);
+    int           total_bytes = WRAP_LENGTH + MIXED_SUBTREES * MIXED_LENGTH;
+
+    queue_wrap_subtree(coder);
+    queue_random_subtrees(coder, MIXED_SUBTREES, MIXED_LENGTH, WRAP_LENGTH, MIXED_SEED);
     progress($sformatf("then %0d subtrees of %0d random bytes", MIXED_SUBTREES, MIXED_LENGTH));
     watchdog_cycles = 2 * longint'(SYMBOL_CYCLES) * total_bytes + 500_000;
     progress_beats = 2048;
@@ -637,9 +705,141 @@ module gec_runs_tb;
     check_throughput(total_bytes);
   endtask
 
+  // Subtrees of one random byte, each its own beat with TLAST. Each packet
+  // fills one code beat, so the packer hands over a full beat for nearly every
+  // symbol. With long_first set, the steered 65,535-byte subtree goes first and
+  // its run is still being sent while they are coded.
+  task automatic runs_packets(input bit long_first);
+    range_coder   coder = new(1'b1);
+    int           first_index = 0;
+    int           total_bytes;
+    int           shortest = 0;
+    int           longest = 0;
+
+    // Build the workload
+    if (long_first) begin
+      queue_wrap_subtree(coder);
+      first_index = WRAP_LENGTH;
+    end
+    queue_random_subtrees(coder, PACKET_SUBTREES, 1, first_index, PACKETS_SEED);
+    foreach (later_packets[index]) begin
+      if (index == 0 || later_packets[index].size() < shortest)
+        shortest = later_packets[index].size();
+      if (later_packets[index].size() > longest)
+        longest = later_packets[index].size();
+    end
+    if (!long_first)
+      expected_packet = later_packets.pop_front();
+    progress($sformatf("%0d subtrees of one random byte, packets of %0d to %0d bytes", PACKET_SUBTREES, shortest,
+                       longest));
+    total_bytes = first_index + PACKET_SUBTREES;
+
+    // End the long workload in full beats, as it begins, because the node
+    // input runs fewer symbols ahead of the array on one-byte beats, and that
+    // lead would count in the figure
+    if (long_first) begin
+      queue_random_subtrees(coder, 1, MIXED_LENGTH, total_bytes, PACKETS_SEED + 1);
+      total_bytes += MIXED_LENGTH;
+      progress($sformatf("then one subtree of %0d random bytes", MIXED_LENGTH));
+    end
+    watchdog_cycles = 2 * longint'(SYMBOL_CYCLES) * total_bytes + 500_000;
+    progress_beats = 2048;
+
+    bring_up();
+    packets_expected = PACKET_SUBTREES + (long_first ? 2 : 0);
+    progress($sformatf("sending %0d subtrees, %0d bytes in %0d beats", packets_expected, total_bytes, beats.size()));
+    wait_packets();
+    check_throughput(total_bytes);
+  endtask
+
+  // Drive TREADY in random stretches of 1 to 40 cycles from the first node
+  // beat on, and hold it low once for STALL_LOW_CYCLES, starting STALL_DELAY
+  // cycles after the first beat of 0xFF bytes of the first packet appears
+  task automatic drive_code_ready();
+    int seed = STALL_SEED;
+    bit level = 1'b0;
+    int left = 0;
+
+    wait (beat_next > 0);
+    progress("code stream TREADY follows the random pattern");
+    forever begin
+      @(negedge clk);
+
+      // Start the next stretch
+      if (left == 0) begin
+        level = !level;
+        left = 1 + int'($unsigned($random(seed)) % STRETCH_LONGEST);
+      end
+      left--;
+
+      // Override with the long stall
+      if (stall_first < 0 && bulk_cycle >= 0 && cycle >= bulk_cycle + STALL_DELAY) begin
+        stall_first = cycle;
+        stall_end = cycle + STALL_LOW_CYCLES;
+        progress($sformatf("holding TREADY low for %0d cycles", STALL_LOW_CYCLES));
+      end
+      if (stall_first >= 0 && cycle == stall_end)
+        progress("stall over, TREADY follows the random pattern again");
+      if (stall_first >= 0 && cycle < stall_end)
+        m_axis_code_tready = 1'b0;
+      else
+        m_axis_code_tready = level;
+    end
+  endtask
+
+  // The steered subtree and the subtrees of runs_mixed, with the code stream
+  // held back at random and once for long enough to fill the code queue
+  task automatic runs_stall();
+    range_coder   coder = new(1'b1);
+    int           total_bytes = WRAP_LENGTH + MIXED_SUBTREES * MIXED_LENGTH;
+    longint       hold = 0;
+    longint       run_cycles;
+
+    queue_wrap_subtree(coder);
+    queue_random_subtrees(coder, MIXED_SUBTREES, MIXED_LENGTH, WRAP_LENGTH, MIXED_SEED);
+    progress($sformatf("then %0d subtrees of %0d random bytes", MIXED_SUBTREES, MIXED_LENGTH));
+    watchdog_cycles = 4 * longint'(SYMBOL_CYCLES) * total_bytes + 2 * longint'(STALL_LOW_CYCLES) + 500_000;
+    progress_beats = 2048;
+
+    fork
+      drive_code_ready();
+    join_none
+    bring_up();
+    packets_expected = 1 + MIXED_SUBTREES;
+    wait_packets();
+
+    // Check that nothing follows the last packet
+    repeat (QUIET_CYCLES) begin
+      @(posedge clk);
+      if (m_axis_code_tvalid !== 1'b0)
+        fail("code beat after the last packet");
+    end
+    progress($sformatf("no code beat in %0d cycles after the last packet", QUIET_CYCLES));
+
+    // Check that the stall reached the node input, which shows that the full queue held the coder
+    if (stall_first < 0)
+      fail("the first packet showed no beat of 0xFF bytes, so the long stall never started");
+    for (int index = 1; index < accept_cycle.size(); index++) begin
+      if (accept_cycle[index] > stall_first && accept_cycle[index - 1] < stall_end
+          && accept_cycle[index] - accept_cycle[index - 1] > hold)
+        hold = accept_cycle[index] - accept_cycle[index - 1];
+    end
+    run_cycles = close_cycle - accept_cycle[0];
+    $display("FIGURE run_cycles %0d", run_cycles);
+    $display("FIGURE node_hold_cycles %0d", hold);
+    progress($sformatf("%0d cycles from the first node beat to the last TLAST, stall from cycle %0d to %0d",
+                       run_cycles, stall_first, stall_end));
+    progress($sformatf("a code beat waited for TREADY in %0d cycles", waiting_cycles));
+    progress($sformatf("longest pause of the node input during the stall: %0d cycles", hold));
+    if (hold < HOLD_SHORTEST)
+      fail($sformatf("the node input paused for only %0d cycles during the stall, so the code queue never filled",
+                     hold));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
-      fail("no +test given: runs_throughput, runs_long, runs_latency, runs_wrap or runs_mixed");
+      fail({"no +test given: runs_throughput, runs_long, runs_latency, runs_wrap, runs_mixed, runs_packets, ",
+            "runs_single or runs_stall"});
     progress($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
     case (test_name)
       "runs_throughput": runs_throughput(WORKLOAD_SUBTREES, WORKLOAD_LENGTH);
@@ -647,6 +847,9 @@ module gec_runs_tb;
       "runs_latency": runs_latency();
       "runs_wrap": runs_wrap();
       "runs_mixed": runs_mixed();
+      "runs_packets": runs_packets(1'b1);
+      "runs_single": runs_packets(1'b0);
+      "runs_stall": runs_stall();
       default: fail({"unknown test ", test_name});
     endcase
     report_time();
