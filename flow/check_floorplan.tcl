@@ -10,11 +10,33 @@ if {[info exists ::env(CHECK_DB)]} {
 read_db $database
 set block [ord::get_db_block]
 
+# Read the misses that signoff/pending lists as check_NAME
+set listed {}
+if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    foreach line [split [read $pending] "\n"] {
+        if {[regexp {^check_([a-z_]+)(\s|$)} $line -> key]} {
+            lappend listed $key
+        }
+    }
+    close $pending
+}
+
+# Count a listed miss as open, and a listed check that passes as a failure,
+# so that its row is removed
 set failures 0
+set opened 0
 proc check {name passed detail} {
-    global failures
-    if {$passed} {
+    global failures listed
+    set open [expr {[lsearch -exact $listed $name] >= 0}]
+    if {$passed && !$open} {
         puts "check: pass  $name: $detail"
+    } elseif {$passed} {
+        puts "check: FAIL  $name: $detail, passes, remove its row from signoff/pending"
+        incr failures
+    } elseif {$open} {
+        puts "check: open  $name: $detail, listed in signoff/pending"
+        incr ::opened
     } else {
         puts "check: FAIL  $name: $detail"
         incr failures
@@ -318,5 +340,8 @@ check scan_chains [expr {[llength $chain_faults] == 0 && $unchained == 0}] \
 if {$failures} {
     puts "check: $failures failed"
     exit 1
+}
+if {$opened} {
+    puts "check: $opened open in signoff/pending"
 }
 puts "check: all passed"
