@@ -344,8 +344,8 @@ model:
 
 # Continuous integration: the model, the workload at L = 32 and 16, the flow
 # at full size to GDS, its early constraint check, the sign-off checks of the
-# bench, coverage, mutants and layout, the short checks, the clock-gate bench
-# and the bench of long pending runs. A miss that signoff/pending lists leaves the verdict open and the run
+# bench, coverage, mutants and layout, the short checks, the clock-gate bench,
+# the bench of long pending runs and that of the code queue. A miss that signoff/pending lists leaves the verdict open and the run
 # passing.
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants,size,structure,placement,macros,grid,routing,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions
 ci:
@@ -365,6 +365,8 @@ ci:
 	$(MAKE) --no-print-directory speed_gates
 	@echo "== ci: long runs of pending bytes"
 	$(MAKE) --no-print-directory runs_bench
+	@echo "== ci: code queue"
+	$(MAKE) --no-print-directory code_queue_bench
 	@echo "ci: all passed"
 
 # Whole sign-off run with the short checks and the view checks, outside CI
@@ -376,7 +378,7 @@ signoff: speed_layout speed_views
 	@failed=""; \
 	echo "== signoff: gec_1600"; \
 	signoff run signoff/gec_1600.toml -D build=$(BUILD) --out $(BUILD)/signoff/gec_1600 $(SIGNOFF_FLAGS) || failed="$$failed gec_1600"; \
-	for target in speed_checks speed_views_check speed_gates runs_bench; do \
+	for target in speed_checks speed_views_check speed_gates runs_bench code_queue_bench; do \
 	    echo "== signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -795,3 +797,24 @@ runs_bench: $(SPEED)/design.json $(SIM_MODELS)/cells.v
 	done; \
 	if [ -n "$$failed" ]; then echo "runs_bench: failed:$$failed"; exit 1; fi; \
 	echo "runs_bench: passed"
+
+# The packer and code queue alone, against a model of the array's grants and of
+# the SRAM rows: random runs and code stream, the queue emptying while runs
+# arrive, the queue full, and runs of up to 196,610 bytes
+.PHONY: code_queue_bench
+CODE_QUEUE_RTL ?= $(addprefix $(SPEED)/rtl/,gec_clock_gate.v gec_fifo.v gec_code_output.v)
+CODE_QUEUE_WORK ?= $(SPEED)/checks/code_queue
+CODE_QUEUE_TESTS := queue_random:1 queue_random:2 queue_random:3 queue_drain:1 queue_full:1 queue_bulk:1
+code_queue_bench: $(SPEED)/design.json
+	@mkdir -p $(CODE_QUEUE_WORK)
+	@printf '%s\n' tb/models/ICGx1_ASAP7_75t_L.v $(CODE_QUEUE_RTL) tests/gec_code_queue_tb.sv > $(CODE_QUEUE_WORK)/files.f
+	@failed=""; \
+	for run in $(CODE_QUEUE_TESTS); do \
+	    test=$${run%:*}; seed=$${run#*:}; \
+	    echo "== code_queue_bench $$test seed $$seed"; \
+	    $(call sim_rtl,gec_code_queue_tb,$(CODE_QUEUE_WORK)/files.f,+test=$$test +seed=$$seed) > $(CODE_QUEUE_WORK)/$$test.$$seed.log 2>&1 || true; \
+	    tail -1 $(CODE_QUEUE_WORK)/$$test.$$seed.log; \
+	    tail -1 $(CODE_QUEUE_WORK)/$$test.$$seed.log | grep -qx 'BENCH PASS' || failed="$$failed $$test:$$seed"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "code_queue_bench: failed:$$failed"; exit 1; fi; \
+	echo "code_queue_bench: passed"

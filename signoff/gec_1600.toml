@@ -56,7 +56,7 @@ reason = "every access is a whole 32-bit word, so the register block ignores add
 # Benches of the project's own on the RTL, counted by coverage and mutants
 # The first clock-gate bench follows the seven gated clocks of release 1.0
 # inside the block, which the main testbench, seeing only the ports, cannot,
-# and the second every one of the 39 gates. The queue
+# and the second every one of the 40 gates. The queue
 # bench measures the latency of a one-byte subtree after idle gaps of 0 to 23
 # cycles.
 [[extra_bench]]
@@ -78,6 +78,12 @@ files = ["tests/gec_queue_tb.sv"]
 top = "gec_runs_tb"
 files = ["tests/gec_runs_tb.sv"]
 plusargs = ["+test=runs_throughput", "+test=runs_latency"]
+
+# The packer and code queue alone, with a model of the array's grants
+[[extra_bench]]
+top = "gec_code_queue_tb"
+files = ["tests/gec_code_queue_tb.sv"]
+plusargs = ["+test=queue_random", "+test=queue_drain", "+test=queue_full", "+test=queue_bulk"]
 
 # Power over the coding phase, from the workload's first node beat at
 # 625 ps (the clk edge of cycle 40,051, at 25,032.188 ns) to the end of the run
@@ -122,11 +128,11 @@ figure = "workload_ns"
 
 # Committed hand-off views, beside those of earlier releases
 [[rebuilt]]
-committed = "views/1.6/gec.lef"
+committed = "views/1.7/gec.lef"
 built = "$build/gec_1600/views/gec.lef"
 
 [[rebuilt]]
-committed = "views/1.6/gec_*.lib"
+committed = "views/1.7/gec_*.lib"
 built = "$build/gec_1600/views/gec_*.lib"
 
 # Faults
@@ -162,7 +168,7 @@ needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_160
 
 # The coder faults damage the copy of the RTL, and the bench of long pending
 # runs must fail on each: a count that wraps at 65,536, a run written one byte
-# a cycle, and a coder that waits for each run to be written.
+# a cycle, and a long run written beat by beat.
 [[fault]]
 name = "coder_count_16_bits"
 build = "patch -p1 -d build/gec_1600 < tests/faults/coder_count_16_bits.patch"
@@ -178,10 +184,27 @@ says = "runs_bench: failed: runs_latency"
 needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*"]
 
 [[fault]]
-name = "coder_waits_for_runs"
-build = "patch -p1 -d build/gec_1600 < tests/faults/coder_waits_for_runs.patch"
-command = "make runs_bench RUNS_TESTS=runs_long"
-says = "runs_bench: failed: runs_long"
+name = "queue_bulk_off"
+build = "patch -p1 -d build/gec_1600 < tests/faults/queue_bulk_off.patch"
+command = "make runs_bench RUNS_TESTS=runs_mixed"
+says = "runs_bench: failed: runs_mixed"
+needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*"]
+
+# The code queue faults damage the copy of the RTL, and the unit bench of the
+# packer and queue must fail on each: a write over the oldest entry when 256
+# are stored, and an entry that overtakes one being read back.
+[[fault]]
+name = "queue_full_ignored"
+build = "patch -p1 -d build/gec_1600 < tests/faults/queue_full_ignored.patch"
+command = "make code_queue_bench CODE_QUEUE_TESTS=queue_full:1"
+says = "code_queue_bench: failed: queue_full:1"
+needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*"]
+
+[[fault]]
+name = "queue_read_overtaken"
+build = "patch -p1 -d build/gec_1600 < tests/faults/queue_read_overtaken.patch"
+command = "make code_queue_bench CODE_QUEUE_TESTS=queue_drain:1"
+says = "code_queue_bench: failed: queue_drain:1"
 needs = ["$build/gec_1600/design.json", "$build/gec_1600/rtl/*", "$build/gec_1600/tb/*", "$build/gec_1600/stamps/*"]
 
 # Functional constraints that derate the SRAM delays but not their setup and
