@@ -109,7 +109,7 @@ $(RESULTS)/placed.odb: $(STAMPS)/legalize
 	$(call layout_stage,legalize)
 
 $(STAMPS)/check_floorplan: $(RESULTS)/placed.odb FORCE
-	$(call stamp,$(RESULTS)/placed.odb $(RESULTS)/slice_sites.tsv flow/check_floorplan.tcl flow/spares/settings.tcl $(FLOW_COMMON) signoff/gec.limits.toml)
+	$(call stamp,$(RESULTS)/placed.odb $(RESULTS)/slice_sites.tsv flow/check_floorplan.tcl flow/spares/settings.tcl $(FLOW_COMMON) signoff/gec.limits.toml signoff/pending)
 $(REPORTS)/check_floorplan.rpt: $(STAMPS)/check_floorplan
 	@mkdir -p $(REPORTS) $(LOGS)
 	$(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log

@@ -90,10 +90,10 @@ foreach net [$block getNets] {
 set target [expr {100 * $target_utilization}]
 set tolerance [expr {100 * $utilization_tolerance}]
 if {$routed && [info exists utilization_floor]} {
-    check utilization [expr {$utilization >= 100 * $utilization_floor && $utilization <= $target + $tolerance}] \
+    check routed_utilization [expr {$utilization >= 100 * $utilization_floor && $utilization <= $target + $tolerance}] \
         [format "%.2f%% routed, from %.1f%% to %.1f%%" $utilization [expr {100 * $utilization_floor}] [expr {$target + $tolerance}]]
 } elseif {$routed} {
-    check utilization [expr {abs($utilization - $target) <= $tolerance}] \
+    check routed_utilization [expr {abs($utilization - $target) <= $tolerance}] \
         [format "%.2f%% routed, against %.1f%% +- %.1f" $utilization $target $tolerance]
 } else {
     check utilization [expr {$utilization <= $target + $tolerance}] \
