@@ -129,6 +129,19 @@ module gec_gate_tb;
   localparam int CODER_LEAD = 9;
   localparam int CODER_TRAIL = 8;
 
+  // Steered subtree
+  // SHIFTS of 31 take every logit to 0 whatever the tables hold, so every
+  // frequency is FREQ[128] = 85 and the total 256 x 85 = 21,760. Each byte
+  // after the first is the symbol whose interval holds 2^32 - 1, so every
+  // shift joins the pending run, and the flush releases it as a bulk entry.
+  localparam logic [31:0] FLAT_SHIFTS = 32'h001F_1F1F;
+  localparam longint unsigned FLAT_FREQUENCY = 85;
+  localparam longint unsigned FLAT_TOTAL = 21760;
+  localparam int LONG_BYTES = 96;
+  localparam int LONG_HOLD_DELAY = 2;
+  localparam int LONG_HOLD_CYCLES = 1600;
+  localparam int LONG_WAIT = 20000;
+
   // axil_clk is clk divided by two, rising with every other clk edge
   real  half_period = 0.3635;
   logic clk = 1'b0;
@@ -245,6 +258,8 @@ module gec_gate_tb;
   bit         read [MEMORIES][MAX_EDGES];
   logic [7:0] read_address [MEMORIES][MAX_EDGES];
   bit         bias_written [MAX_EDGES];
+  int         queue_reads = 0;
+  int         queue_writes = 0;
   int         ticks [GATES];
   int         bias_writes_seen = 0;
   int         last_reset_edge = 0;
@@ -256,9 +271,16 @@ module gec_gate_tb;
     return at >= FIRST_CHECKED && reset_low[at - 2];
   endfunction
 
+  // Weight SRAMs 2 and 3 hold weights in rows 32 to 159 only. The code queue
+  // keeps its entries in their other rows, and those reads load no lane group
+  // or drain chain.
+  function automatic bit queue_row(int memory, int at);
+    return (memory == 2 || memory == 3) && (read_address[memory][at] < 8'd32 || read_address[memory][at] > 8'd159);
+  endfunction
+
   function automatic bit row_read(int memory, int first, int last, bit last_row_only);
     for (int at = first; at <= last; at++) begin
-      if (at > last_reset_edge && at >= 1 && read[memory][at]) begin
+      if (at > last_reset_edge && at >= 1 && read[memory][at] && !queue_row(memory, at)) begin
         if (!last_row_only || read_address[memory][at][4:0] == 5'd31) begin
           return 1'b1;
         end
@@ -313,6 +335,12 @@ module gec_gate_tb;
       if (memory_write[BIAS] && at >= FIRST_CHECKED) begin
         bias_writes_seen++;
       end
+      for (int memory = 2; memory <= 3; memory++) begin
+        if (at >= FIRST_CHECKED && !reset_open(at) && queue_row(memory, at)) begin
+          queue_reads += read[memory][at];
+          queue_writes += memory_write[memory];
+        end
+      end
       for (int memory = 0; memory < MEMORIES; memory++) begin
         memory_write[memory] = 1'b0;
       end
@@ -366,6 +394,108 @@ module gec_gate_tb;
     code_ready <= !hold_code;
   end
 
+  // Hold the code stream for a while, from shortly after the first fill beat
+  task automatic hold_after_fill(input int delay, input int cycles, input int limit);
+    int waited = 0;
+    while (!(code_valid && code_ready && code_keep == 8'hFF && !code_last && code_data === {8{8'hFF}})) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no beat of 0xFF bytes within %0d cycles", limit));
+        return;
+      end
+    end
+    repeat (delay) @(negedge clk);
+    hold_code = 1'b1;
+    $display("gates: code stream held at edge %0d, %0d edges after the first beat of 0xFF bytes", edge_number, delay);
+    repeat (cycles) @(negedge clk);
+    hold_code = 1'b0;
+    $display("gates: code stream released at edge %0d", edge_number);
+  endtask
+
+  // Range coder of the steered subtree
+  typedef struct {
+    longint unsigned low;
+    longint unsigned range;
+    longint unsigned pending;
+    longint unsigned released;
+  } coder_t;
+
+  function automatic coder_t coder_start();
+    coder_t coder;
+    coder.low = 0;
+    coder.range = 64'hFFFF_FFFF;
+    coder.pending = 1;
+    coder.released = 0;
+    return coder;
+  endfunction
+
+  function automatic coder_t coder_shift(coder_t coder);
+    if ((coder.low & 64'hFFFF_FFFF) < 64'hFF00_0000 || coder.low >= 64'h1_0000_0000) begin
+      if (coder.pending > coder.released) begin
+        coder.released = coder.pending;
+      end
+      coder.pending = 0;
+    end
+    coder.pending++;
+    coder.low = (coder.low & 64'hFF_FFFF) << 8;
+    return coder;
+  endfunction
+
+  function automatic coder_t coder_encode(coder_t coder, int symbol);
+    longint unsigned r = coder.range / FLAT_TOTAL;
+    coder.low += r * FLAT_FREQUENCY * longint'(symbol);
+    coder.range = r * FLAT_FREQUENCY;
+    while (coder.range < 64'h100_0000) begin
+      coder.range = (coder.range << 8) & 64'hFFFF_FFFF;
+      coder = coder_shift(coder);
+    end
+    return coder;
+  endfunction
+
+  function automatic int coder_steer(coder_t coder);
+    longint unsigned r = coder.range / FLAT_TOTAL;
+    longint unsigned symbol;
+    if (coder.low > 64'hFFFF_FFFF) begin
+      return 0;
+    end
+    symbol = (64'hFFFF_FFFF - coder.low) / (r * FLAT_FREQUENCY);
+    return symbol > 255 ? 0 : int'(symbol);
+  endfunction
+
+  // Steer LONG_BYTES bytes from the first, and return the longest run of the flush
+  byte unsigned long_subtree [$];
+
+  function automatic longint unsigned steer_subtree(int first);
+    coder_t coder = coder_start();
+    long_subtree.delete();
+    for (int index = 0; index < LONG_BYTES; index++) begin
+      int symbol = index == 0 ? first : coder_steer(coder);
+      long_subtree.push_back(byte'(symbol));
+      coder = coder_encode(coder, symbol);
+    end
+    coder.released = 0;
+    repeat (5) begin
+      coder = coder_shift(coder);
+    end
+    return coder.released;
+  endfunction
+
+  // Take the first byte whose flush releases the longest run
+  task automatic find_long_subtree();
+    longint unsigned longest = 0;
+    int best = 1;
+    for (int first = 1; first < 256; first++) begin
+      longint unsigned run = steer_subtree(first);
+      if (run > longest) begin
+        longest = run;
+        best = first;
+      end
+    end
+    void'(steer_subtree(best));
+    $display("gates: steered subtree of %0d bytes from byte %0d, flush releases %0d bytes", LONG_BYTES, best, longest);
+  endtask
+
   // AXI4-Lite write, driven half a cycle ahead of each axil_clk edge
   task automatic axil_step();
     do begin
@@ -417,9 +547,9 @@ module gec_gate_tb;
   // Node stream, four bytes a beat, TLAST on the last
   task automatic send_subtree(input byte unsigned bytes [$], input string what);
     int count = bytes.size();
-    int waited = 0;
     sending = 1'b1;
     for (int first = 0; first < count; first += 4) begin
+      int waited = 0;
       @(negedge clk);
       node_valid = 1'b1;
       node_last = first + 4 >= count;
@@ -533,7 +663,8 @@ module gec_gate_tb;
       fail($sformatf("the bias SRAM took %0d of 2 writes", bias_writes_seen));
     end
 
-    // Enable the encoder
+    // Enable the encoder with every logit 0
+    axil_write(16'h000C, FLAT_SHIFTS, "SHIFTS");
     axil_write(16'h0004, 32'h1, "ENABLE");
     wait_ready();
 
@@ -553,6 +684,23 @@ module gec_gate_tb;
     wait_packets(packets, 4000, "one- and three-byte subtrees");
     idle(60, "after the held stream");
 
+    // Long run with three subtrees at once behind it, the code stream held
+    // while the bulk entry is in the head register so that entries queue in
+    // weight SRAMs 2 and 3 between the array reads
+    find_long_subtree();
+    fork
+      hold_after_fill(LONG_HOLD_DELAY, LONG_HOLD_CYCLES, LONG_WAIT);
+      begin
+        send_subtree(long_subtree, "steered subtree");
+        send_subtree(nine_bytes, "nine-byte subtree behind the long run");
+        send_subtree(one_byte, "one-byte subtree behind the long run");
+        send_subtree(three_bytes, "three-byte subtree behind the long run");
+      end
+    join
+    packets += 4;
+    wait_packets(packets, LONG_WAIT, "steered subtree and three subtrees behind it");
+    idle(60, "after the long run");
+
     // Core reset during the full slots, then restart
     send_subtree(nine_bytes, "nine-byte subtree before a reset");
     idle(330, "into the full slots");
@@ -571,6 +719,11 @@ module gec_gate_tb;
       if (ticks[gate] == 0) begin
         fail($sformatf("%s clock never ran outside reset", gate_name[gate]));
       end
+    end
+    $display("gates: the code queue wrote %0d entries into weight SRAMs 2 and 3 and read %0d back", queue_writes,
+             queue_reads);
+    if (queue_writes == 0 || queue_reads == 0) begin
+      fail("no code queue entry went through weight SRAMs 2 and 3");
     end
     $display("gates: %0d edges checked, %0d errors", checked, errors);
     if (errors == 0) begin

@@ -7,6 +7,11 @@
 // cell in the hierarchical RTL and in a flattened copy of it. Nothing else
 // inside the block is visible in a flattened copy, so every load condition is
 // found from the SRAM pins and the ports.
+//
+// Weight SRAMs 2 and 3 hold weights in rows 32 to 159 only. The code queue
+// stores its entries in their other rows, and those accesses load no lane
+// group or drain chain, so every array rule counts reads of rows 32 to 159 of
+// these two SRAMs only.
 package gec_gates_watch;
 
   localparam int MEMORIES = 11;
@@ -39,6 +44,7 @@ package gec_gates_watch;
     QUEUE_READ,          // node queue model: WAIT
     QUEUE_NODE,          // node queue model: node emitted
     OUTPUT_PACK,         // output model: run bytes written into the beat
+    OUTPUT_HEAD,         // edge after each code queue read, and output model: bulk entry taken
     OUTPUT_SPARE,        // output model: beat pushed
     CODER                // first before bias word 0 to last after each bias read
   } rule_t;
@@ -55,10 +61,9 @@ package gec_gates_watch;
     int    slot;
   } gate_t;
 
-  // One row for each clock gate, found by its wrapper instance path. A release
-  // that adds gates appends its rows, and their number to GATES, under its
-  // own define. A gate that no row names fails the bench.
-  localparam int GATES = 39;
+  // One row for each clock gate, found by its wrapper instance path. A gate
+  // that no row names fails the bench, and so does a row that names no gate.
+  localparam int GATES = 40;
 
   // Key, bank, rule, source memory, address mask and match, first and last edge, slot
   gate_t gate_table [GATES] = '{
@@ -113,8 +118,11 @@ package gec_gates_watch;
     '{"u_nodeq.u_write_gate", "child entry", LIST_WRITE, 0, 0, 0, -1, -1, 0},
     '{"u_nodeq.u_node_gate", "node output", QUEUE_NODE, 0, 0, 0, 0, 0, 0},
 
-    // Output staging, from the code port and the output model below
+    // Output staging, from the code port, the code queue reads and the output
+    // model below. The head register takes an entry one edge after it is read
+    // from weight SRAM 2 or 3.
     '{"u_output.u_pack_gate", "beat assembly bytes", OUTPUT_PACK, 0, 0, 0, 0, 0, 0},
+    '{"u_output.u_head_gate", "code queue head register", OUTPUT_HEAD, 0, 0, 0, 1, 1, 0},
     '{"u_output.u_spare_gate", "output spare", OUTPUT_SPARE, 0, 0, 0, 0, 0, 0}
   };
 
@@ -240,6 +248,7 @@ module gec_gates_tb;
   localparam int PACKET_LIMIT = 6000;
   localparam int MAX_ERRORS = 40;
   localparam int MEMH_WORDS = 8192;
+  localparam int STOP_POLLS = 100;
   // Every subtree of the case must have a nonzero root byte. A zero root has
   // no list read and no child entry, so the node queue model cannot time it.
   localparam string CASE_FOLDER = "tests/cases/flat/";
@@ -283,6 +292,8 @@ module gec_gates_tb;
   wire         axil_wready;
   wire  [1:0]  axil_bresp;
   wire         axil_bvalid;
+  logic [15:0] axil_araddr = 16'h0;
+  logic        axil_arvalid = 1'b0;
   wire         axil_arready;
   wire  [31:0] axil_rdata;
   wire  [1:0]  axil_rresp;
@@ -314,8 +325,8 @@ module gec_gates_tb;
     .s_axil_bresp       (axil_bresp),
     .s_axil_bvalid      (axil_bvalid),
     .s_axil_bready      (1'b1),
-    .s_axil_araddr      (16'h0),
-    .s_axil_arvalid     (1'b0),
+    .s_axil_araddr      (axil_araddr),
+    .s_axil_arvalid     (axil_arvalid),
     .s_axil_arready     (axil_arready),
     .s_axil_rdata       (axil_rdata),
     .s_axil_rresp       (axil_rresp),
@@ -350,6 +361,8 @@ module gec_gates_tb;
   bit       code_valid_seen [MAX_EDGES];
   bit       code_ready_seen [MAX_EDGES];
   bit [7:0] code_keep_seen [MAX_EDGES];
+  bit       code_last_seen [MAX_EDGES];
+  logic [63:0] code_data_seen [MAX_EDGES];
   bit       sending = 1'b0;
   int       packets_due = 0;
   int       packets_done = 0;
@@ -365,6 +378,8 @@ module gec_gates_tb;
       code_valid_seen[edge_number] = code_valid;
       code_ready_seen[edge_number] = code_ready;
       code_keep_seen[edge_number] = code_keep;
+      code_last_seen[edge_number] = code_last;
+      code_data_seen[edge_number] = code_data;
 
       // Transfers in the edges of a core reset belong to the abandoned packet
       if (!rst_n) begin
@@ -413,12 +428,49 @@ module gec_gates_tb;
     end
   end
 
+  // Array reads and code queue accesses of weight SRAMs 2 and 3
+  function automatic bit queue_row(int memory, int at);
+    return (memory == WEIGHT2 || memory == WEIGHT3) && (read_address[memory][at] < 11'd32
+                                                        || read_address[memory][at] > 11'd159);
+  endfunction
+
+  function automatic bit array_read(int memory, int at);
+    return read[memory][at] && !queue_row(memory, at);
+  endfunction
+
+  function automatic bit queue_read(int at);
+    return (read[WEIGHT2][at] && queue_row(WEIGHT2, at)) || (read[WEIGHT3][at] && queue_row(WEIGHT3, at));
+  endfunction
+
+  function automatic bit queue_write(int at);
+    return (written[WEIGHT2][at] && queue_row(WEIGHT2, at)) || (written[WEIGHT3][at] && queue_row(WEIGHT3, at));
+  endfunction
+
   // Code stream sink
   bit hold_code = 1'b0;
 
   always @(negedge clk) begin
     code_ready <= !hold_code;
   end
+
+  // Hold the code stream for a while, from shortly after the first fill beat
+  task automatic hold_after_fill(input int delay, input int cycles, input int limit);
+    int waited = 0;
+    while (!(code_valid && code_ready && code_keep == 8'hFF && !code_last && code_data === {8{8'hFF}})) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no beat of 0xFF bytes within %0d cycles", limit));
+        return;
+      end
+    end
+    repeat (delay) @(negedge clk);
+    hold_code = 1'b1;
+    $display("gates: code stream held at edge %0d, %0d edges after the first beat of 0xFF bytes", edge_number, delay);
+    repeat (cycles) @(negedge clk);
+    hold_code = 1'b0;
+    $display("gates: code stream released at edge %0d", edge_number);
+  endtask
 
   // Watchdog
   initial begin
@@ -476,6 +528,54 @@ module gec_gates_tb;
     end
   endtask
 
+  task automatic axil_read(input logic [15:0] address, output logic [31:0] data, input string what);
+    bit address_done = 1'b0;
+    bit response_done = 1'b0;
+    bit address_taken;
+    bit response_taken;
+    logic [1:0] response;
+    int waited = 0;
+
+    data = 32'h0;
+    axil_step();
+    axil_araddr = address;
+    axil_arvalid = 1'b1;
+    while (!response_done) begin
+      address_taken = axil_arvalid && axil_arready;
+      response_taken = address_done && axil_rvalid;
+      response = axil_rresp;
+      data = axil_rdata;
+      axil_step();
+      if (address_taken) begin
+        address_done = 1'b1;
+        axil_arvalid = 1'b0;
+      end
+      response_done = response_taken;
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("%s: no read response", what));
+        return;
+      end
+    end
+    if (response != 2'b00) begin
+      fail($sformatf("%s: response %b", what, response));
+    end
+  endtask
+
+  // Clear ENABLE and poll STATUS until RUNNING is 0 and IDLE is 1
+  task automatic stop_encoder(input string what);
+    logic [31:0] status = 32'h0;
+    axil_write(16'h0004, 32'h0, {"ENABLE cleared ", what});
+    for (int poll = 0; poll < STOP_POLLS; poll++) begin
+      axil_read(16'h0008, status, "STATUS");
+      if (status[1:0] == 2'b10) begin
+        $display("gates: encoder stopped %s, edge %0d", what, edge_number);
+        return;
+      end
+    end
+    fail($sformatf("encoder not stopped %s: STATUS %h after %0d reads", what, status, STOP_POLLS));
+  endtask
+
   // Case files
   logic [47:0] table_file [MEMH_WORDS];
   logic [8:0]  node_file [MEMH_WORDS];
@@ -525,10 +625,13 @@ module gec_gates_tb;
   endtask
 
   // Write the tables and SHIFTS of the case, in its order
+  bit table_written [int];
+
   task automatic write_tables();
     for (int index = 1; index <= table_count; index++) begin
       logic [15:0] address = table_file[index][47:32];
       axil_write(address, table_file[index][31:0], $sformatf("table write %0d at %h", index, address));
+      table_written[int'(address)] = 1'b1;
       if (address >= 16'h9000 && address < 16'h9400) begin
         bias_writes_sent++;
       end
@@ -539,25 +642,229 @@ module gec_gates_tb;
     $display("gates: tables written at edge %0d", edge_number);
   endtask
 
+  // Steered subtree
+  // SHIFTS of 31 take every logit to 0 whatever the tables hold, so every
+  // frequency is FREQ[128] = 85 and the total 256 x 85 = 21,760. Each byte
+  // after the root is the symbol whose interval holds 2^32 - 1, so every shift
+  // joins the pending run and the flush releases a run about as long as the
+  // subtree. Rows that the case leaves unwritten would feed X into the sums.
+  localparam logic [31:0] FLAT_SHIFTS = 32'h001F_1F1F;
+  localparam longint unsigned FLAT_FREQUENCY = 85;
+  localparam longint unsigned FLAT_TOTAL = 21760;
+  localparam int LONG_BYTES = 96;
+  localparam int LONG_LIMIT = 400;
+  localparam int LONG_HOLD_DELAY = 2;
+  localparam int LONG_HOLD_CYCLES = 1600;
+  localparam int SYMBOL_CYCLES = 160;
+
+  typedef struct {
+    longint unsigned low;
+    longint unsigned range;
+    longint unsigned pending;
+    longint unsigned released;
+  } coder_t;
+
+  function automatic coder_t coder_start();
+    coder_t coder;
+    coder.low = 0;
+    coder.range = 64'hFFFF_FFFF;
+    coder.pending = 1;
+    coder.released = 0;
+    return coder;
+  endfunction
+
+  function automatic coder_t coder_shift(coder_t coder);
+    if ((coder.low & 64'hFFFF_FFFF) < 64'hFF00_0000 || coder.low >= 64'h1_0000_0000) begin
+      if (coder.pending > coder.released) begin
+        coder.released = coder.pending;
+      end
+      coder.pending = 0;
+    end
+    coder.pending++;
+    coder.low = (coder.low & 64'hFF_FFFF) << 8;
+    return coder;
+  endfunction
+
+  function automatic coder_t coder_encode(coder_t coder, int symbol);
+    longint unsigned r = coder.range / FLAT_TOTAL;
+    coder.low += r * FLAT_FREQUENCY * longint'(symbol);
+    coder.range = r * FLAT_FREQUENCY;
+    while (coder.range < 64'h100_0000) begin
+      coder.range = (coder.range << 8) & 64'hFFFF_FFFF;
+      coder = coder_shift(coder);
+    end
+    return coder;
+  endfunction
+
+  function automatic int coder_steer(coder_t coder);
+    longint unsigned r = coder.range / FLAT_TOTAL;
+    longint unsigned symbol;
+    if (coder.low > 64'hFFFF_FFFF) begin
+      return 0;
+    end
+    symbol = (64'hFFFF_FFFF - coder.low) / (r * FLAT_FREQUENCY);
+    return symbol > 255 ? 0 : int'(symbol);
+  endfunction
+
+  function automatic bit row_missing(int address, int words);
+    for (int word = 0; word < words; word++) begin
+      if (!table_written.exists(address + 4 * word)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  byte unsigned trial_bytes [$];
+  int           trial_rows [$];
+  byte unsigned long_subtree [$];
+  int           long_rows [$];
+  int           long_first = 0;
+
+  // Steer a subtree from its root byte up to the first level end at or past
+  // LONG_BYTES, and list the embedding rows of its contexts that the case left
+  // unwritten. Entries are {parent, grandparent, octant, depth, first_child}.
+  task automatic steer_subtree(input int first, output bit found);
+    coder_t coder = coder_start();
+    int     level [$];
+    int     next_level [$];
+    int     position = 0;
+    int     previous = 0;
+    int     depth = 0;
+    bit     rows [int];
+
+    found = 1'b0;
+    trial_bytes.delete();
+    trial_rows.delete();
+    level.push_back(1);
+    for (int index = 0; index < LONG_LIMIT; index++) begin
+      int symbol = index == 0 ? first : coder_steer(coder);
+      int entry = level[position];
+      int parent = (entry >> 15) & 255;
+      int lowest = 1;
+
+      // Code the byte and note its four rows
+      trial_bytes.push_back(byte'(symbol));
+      coder = coder_encode(coder, symbol);
+      rows['h2000 + 32 * parent] = 1'b1;
+      rows['h4000 + 32 * ((entry >> 7) & 255)] = 1'b1;
+      rows['h6000 + 32 * ((entry & 1) != 0 ? 0 : previous)] = 1'b1;
+      rows['h8000 + 32 * (8 * ((entry >> 1) & 7) + ((entry >> 4) & 7))] = 1'b1;
+
+      // Append its children to the next level
+      for (int octant = 0; octant < 8; octant++) begin
+        if (symbol[octant]) begin
+          next_level.push_back((symbol << 15) | (parent << 7) | (octant << 4) | ((depth < 6 ? depth + 1 : 7) << 1)
+                               | lowest);
+          lowest = 0;
+        end
+      end
+      previous = symbol;
+      position++;
+
+      // End the subtree on a level end
+      if (position == level.size()) begin
+        if (index + 1 >= LONG_BYTES) begin
+          found = 1'b1;
+          break;
+        end
+        if (next_level.size() == 0) begin
+          break;
+        end
+        level = next_level;
+        next_level.delete();
+        position = 0;
+        previous = 0;
+        depth++;
+      end
+    end
+    foreach (rows[address]) begin
+      if (row_missing(address, 8)) begin
+        trial_rows.push_back(address);
+      end
+    end
+  endtask
+
+  // Pick the shortest steered subtree, then the one with the fewest rows to
+  // write. Roots start at 1, because the node queue model cannot time a zero root.
+  task automatic find_long_subtree();
+    coder_t coder = coder_start();
+    bit     found;
+
+    long_subtree.delete();
+    for (int first = 1; first < 256; first++) begin
+      steer_subtree(first, found);
+      if (found && (long_subtree.size() == 0 || trial_bytes.size() < long_subtree.size()
+                    || (trial_bytes.size() == long_subtree.size() && trial_rows.size() < long_rows.size()))) begin
+        long_subtree = trial_bytes;
+        long_rows = trial_rows;
+        long_first = first;
+      end
+    end
+    if (long_subtree.size() == 0) begin
+      fail($sformatf("no steered subtree reaches %0d bytes", LONG_BYTES));
+      return;
+    end
+
+    // Add the weight rows and bias words that the case left unwritten
+    for (int row = 0; row < 160; row++) begin
+      if (row_missing('hC000 + 64 * row, 16)) begin
+        long_rows.push_back('hC000 + 64 * row);
+      end
+    end
+    for (int word = 0; word < 128; word++) begin
+      if (row_missing('h9000 + 4 * word, 1)) begin
+        long_rows.push_back('h9000 + 4 * word);
+      end
+    end
+
+    // Code it and flush
+    foreach (long_subtree[index]) begin
+      coder = coder_encode(coder, int'(long_subtree[index]));
+    end
+    coder.released = 0;
+    repeat (5) begin
+      coder = coder_shift(coder);
+    end
+    $display("gates: steered subtree of %0d bytes from root byte %0d, flush releases %0d bytes, %0d rows to write",
+             long_subtree.size(), long_first, coder.released, long_rows.size());
+  endtask
+
+  // Fill every listed row with zeros, eight words for an embedding row,
+  // sixteen for a weight row and one for a bias word
+  task automatic write_rows();
+    foreach (long_rows[index]) begin
+      int address = long_rows[index];
+      int words = address >= 'hC000 ? 16 : (address >= 'h9000 ? 1 : 8);
+      for (int word = 0; word < words; word++) begin
+        axil_write(16'(address + 4 * word), 32'h0, $sformatf("row at %h", address));
+        table_written[address + 4 * word] = 1'b1;
+      end
+    end
+    $display("gates: %0d rows written at edge %0d", long_rows.size(), edge_number);
+  endtask
+
   // Node stream, four bytes a beat, TLAST on the last
-  task automatic send_subtree(input int subtree);
-    int first = subtree_start(subtree);
-    int count = subtree_length(subtree);
-    int waited = 0;
+  task automatic send_bytes(input byte unsigned bytes [$], input string what);
+    int count = bytes.size();
     sending = 1'b1;
     for (int offset = 0; offset < count; offset += 4) begin
+      int waited = 0;
       @(negedge clk);
       node_valid = 1'b1;
       node_last = offset + 4 >= count;
       for (int lane = 0; lane < 4; lane++) begin
         node_keep[lane] = offset + lane < count;
-        node_data[8*lane +: 8] = offset + lane < count ? node_file[1 + first + offset + lane][7:0] : 8'h00;
+        node_data[8*lane +: 8] = offset + lane < count ? bytes[offset + lane] : 8'h00;
       end
       while (!node_ready) begin
         @(negedge clk);
         waited++;
         if (waited > PACKET_LIMIT) begin
-          fail($sformatf("subtree %0d: beat not accepted", subtree));
+          fail($sformatf("%s: beat %0d not accepted", what, offset / 4));
+          node_valid = 1'b0;
+          node_last = 1'b0;
+          sending = 1'b0;
           return;
         end
       end
@@ -566,7 +873,15 @@ module gec_gates_tb;
     node_valid = 1'b0;
     node_last = 1'b0;
     sending = 1'b0;
-    $display("gates: sent subtree %0d, %0d bytes, at edge %0d", subtree, count, edge_number);
+    $display("gates: sent %s, %0d bytes, at edge %0d", what, count, edge_number);
+  endtask
+
+  task automatic send_subtree(input int subtree);
+    byte unsigned bytes [$];
+    for (int index = 0; index < subtree_length(subtree); index++) begin
+      bytes.push_back(node_file[1 + subtree_start(subtree) + index][7:0]);
+    end
+    send_bytes(bytes, $sformatf("subtree %0d", subtree));
   endtask
 
   task automatic wait_packets(input int count, input string what);
@@ -638,10 +953,11 @@ module gec_gates_tb;
   // Disagreements between a model and the pins, reported once for each model
   localparam int UNPACKER = 0;
   localparam int QUEUE = 1;
+  localparam int OUTPUT = 2;
 
-  string model_name [2] = '{"node input model", "node queue model"};
-  int    model_faults [2] = '{0, 0};
-  string model_first [2];
+  string model_name [3] = '{"node input model", "node queue model", "output model"};
+  int    model_faults [3] = '{0, 0, 0};
+  string model_first [3];
 
   task automatic model_fault(int model, string message);
     if (model_faults[model] == 0) begin
@@ -828,41 +1144,187 @@ module gec_gates_tb;
   endtask
 
   // Output model
-  // A beat that enters the port register at edge q, with the port free at q
-  // and at q - 1, comes straight from the beat assembly, so it was pushed at
-  // q. With the port also free at q - 2 the spare was empty, so the last bytes
-  // of that beat were written at q - 1. Between two such pushes the assembly
-  // writes the bytes of the later beat, one to eight on each edge.
+  // While the code queue is empty, a full beat goes from the beat assembly
+  // straight into the output slice, and the spare fills only while the port
+  // is held. A beat that enters the port register at edge q, with the port
+  // free at q and at q - 1, was therefore pushed at q. With the port also free
+  // at q - 2, the last bytes of a beat from the assembly were written at
+  // q - 1. Between two such pushes the assembly writes the bytes of the later
+  // beat, one to eight on each edge.
   // The coder hands a run over before the packer writes it, and its gate can
   // close meanwhile, so these edges are not load edges of the coder.
+  //
+  // Otherwise the slice takes its beats from the head register of the queue.
+  // The first beat pushed two or more edges after a queue read belongs to that
+  // read. A bulk entry from the assembly, taken only while the queue is empty,
+  // shows as equal fill beats pushed on consecutive edges. The head register
+  // took it one edge before its first beat when it was empty before that edge,
+  // that is when the beat before was pushed straight from the assembly or no
+  // beat moved. Beats that may have waited in the spare, lone fill beats, and
+  // every beat while a read cannot be matched to a beat are skipped and
+  // counted, and so are the beats of the queue for the assembly rules.
+  int skipped [GATES] = '{default: 0};
+  int direct_beats = 0;
+  int queue_beats = 0;
+  int bulk_entries = 0;
+
   function automatic bit port_free(int at);
     return !code_valid_seen[at] || code_ready_seen[at];
   endfunction
 
+  function automatic bit port_load(int at);
+    return port_free(at) && code_valid_seen[at + 1];
+  endfunction
+
+  // Beat loaded at the edge: eight equal fill bytes without TLAST
+  function automatic bit fill_beat(int load);
+    return code_keep_seen[load + 1] == 8'hFF && !code_last_seen[load + 1]
+           && (code_data_seen[load + 1] === {8{8'hFF}} || code_data_seen[load + 1] === 64'h0);
+  endfunction
+
+  function automatic bit same_beat(int load, int other);
+    return code_data_seen[load + 1] === code_data_seen[other + 1];
+  endfunction
+
+  task automatic skip_rule(rule_t rule);
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gate_table[gate].rule == rule) begin
+        skipped[gate]++;
+      end
+    end
+  endtask
+
   task automatic run_output();
-    int  previous_push = -1;
-    for (int at = FIRST_CHECKED; at < last_edge; at++) begin
-      bit pushed;
+    typedef enum {DIRECT, QUEUED, UNKNOWN} source_t;
+    int      previous_direct = -1;
+    int      previous_load = -1;
+    source_t previous_source = UNKNOWN;
+    int      writes = 0;
+    int      reads = 0;
+    int      matched = 0;
+    int      reads_due [$];
+    int      bulk_load = -1;
+    bit      lost = 1'b0;
+
+    for (int at = FIRST_CHECKED; at + 2 <= last_edge; at++) begin
+      bit      timed;
+      bit      checked;
+      source_t source;
+
       if (in_reset(at)) begin
-        previous_push = -1;
+        previous_direct = -1;
+        previous_load = -1;
+        previous_source = UNKNOWN;
+        writes = 0;
+        reads = 0;
+        matched = 0;
+        reads_due.delete();
+        bulk_load = -1;
+        lost = 1'b0;
         continue;
       end
-      if (!port_free(at) || !code_valid_seen[at + 1]) begin
-        continue;
+
+      // Count the queue accesses, each read due two edges later
+      if (coding[at] && queue_write(at)) begin
+        writes++;
       end
-      pushed = same_epoch(at - 1, at) && port_free(at - 1);
-      if (pushed) begin
-        mark_rule(OUTPUT_SPARE, at, 0);
-        if (same_epoch(at - 2, at) && port_free(at - 2)) begin
-          mark_rule(OUTPUT_PACK, at, -1);
+      if (queue_read(at)) begin
+        reads++;
+      end
+      if (same_epoch(at - 2, at) && queue_read(at - 2)) begin
+        reads_due.push_back(at - 2);
+      end
+
+      // An empty port with nothing stored and no read in flight means an empty queue
+      if (!code_valid_seen[at] && writes == reads && !queue_read(at) && !queue_read(at - 1)
+          && !queue_read(at - 2)) begin
+        if (!lost && reads_due.size() > 0) begin
+          model_fault(OUTPUT, $sformatf("the entry read at edge %0d never reached the port", reads_due[0]));
         end
-        if (previous_push >= 0) begin
-          pack_from.push_back(previous_push);
+        reads_due.delete();
+        matched = reads;
+        bulk_load = -1;
+        lost = 1'b0;
+      end
+      if (!port_load(at)) begin
+        continue;
+      end
+      timed = same_epoch(at - 1, at) && port_free(at - 1);
+
+      // Find where the beat came from
+      if (lost) begin
+        source = UNKNOWN;
+      end else if (reads_due.size() > 0) begin
+        if (timed) begin
+          void'(reads_due.pop_front());
+          matched++;
+          source = QUEUED;
+          bulk_load = fill_beat(at) ? at : -1;
+        end else begin
+          source = UNKNOWN;
+          lost = 1'b1;
+        end
+      end else if (bulk_load >= 0 && fill_beat(at) && same_beat(at, bulk_load)
+                   && (!timed || previous_load == at - 1)) begin
+        source = QUEUED;
+        bulk_load = at;
+      end else if (writes > matched) begin
+        model_fault(OUTPUT, $sformatf("beat at edge %0d while entries were queued and no read was due", at));
+        source = UNKNOWN;
+        lost = 1'b1;
+      end else if (fill_beat(at)) begin
+        source = QUEUED;
+        bulk_load = at;
+        if (timed && port_load(at + 1) && port_free(at) && same_epoch(at + 1, at) && fill_beat(at + 1)
+            && same_beat(at + 1, at)) begin
+          bulk_entries++;
+          if (same_epoch(at - 2, at) && port_free(at - 2)
+              && (!port_load(at - 1) || (previous_load == at - 1 && previous_source == DIRECT))) begin
+            mark_rule(OUTPUT_HEAD, at, -1);
+          end else begin
+            skip_rule(OUTPUT_HEAD);
+          end
+        end else begin
+          skip_rule(OUTPUT_HEAD);
+        end
+      end else begin
+        source = DIRECT;
+        bulk_load = -1;
+      end
+
+      // Beat pushed into the slice
+      if (timed) begin
+        mark_rule(OUTPUT_SPARE, at, 0);
+      end else begin
+        skip_rule(OUTPUT_SPARE);
+      end
+
+      // Bytes written by the beat assembly
+      checked = 1'b0;
+      if (source == DIRECT) begin
+        direct_beats++;
+        if (timed && same_epoch(at - 2, at) && port_free(at - 2)) begin
+          mark_rule(OUTPUT_PACK, at, -1);
+          checked = 1'b1;
+        end
+        if (timed && previous_direct >= 0) begin
+          pack_from.push_back(previous_direct);
           pack_to.push_back(at - 1);
           pack_bytes.push_back($countones(code_keep_seen[at + 1]));
+          checked = 1'b1;
+        end
+      end else begin
+        queue_beats += source == QUEUED;
+        if (source == UNKNOWN && fill_beat(at)) begin
+          skip_rule(OUTPUT_HEAD);
         end
       end
-      previous_push = pushed ? at : -1;
+      if (!checked) begin
+        skip_rule(OUTPUT_PACK);
+      end
+      previous_direct = source == DIRECT && timed ? at : -1;
+      previous_load = at;
+      previous_source = source;
     end
   endtask
 
@@ -882,7 +1344,7 @@ module gec_gates_tb;
         end
         case (row.rule)
           MEMORY_READ, MEMORY_READ_SLOT: begin
-            if (read[row.source][at] && (read_address[row.source][at] & row.mask) == row.match) begin
+            if (array_read(row.source, at) && (read_address[row.source][at] & row.mask) == row.match) begin
               if (row.rule == MEMORY_READ || count % 2 == row.slot) begin
                 mark(gate, at, row.first, row.last);
               end
@@ -906,17 +1368,45 @@ module gec_gates_tb;
           // The coder runs from the lead before bias word 0 and for the trail
           // after every bias read, while logits are in the probability unit
           CODER: begin
-            if (read[row.source][at]) begin
+            if (array_read(row.source, at)) begin
               if ((read_address[row.source][at] & row.mask) == row.match) begin
                 mark(gate, at, row.first, -1);
               end
               mark(gate, at, 0, row.last);
             end
           end
+
+          // The head register captures the read data one edge after a queue read
+          OUTPUT_HEAD: begin
+            if (queue_read(at)) begin
+              mark(gate, at, row.first, row.last);
+            end
+          end
           default: begin
           end
         endcase
       end
+    end
+  endtask
+
+  // Entries that went through the SRAMs while the block was coding
+  task automatic count_queue();
+    int writes = 0;
+    int reads = 0;
+    for (int at = FIRST_CHECKED; at <= last_edge; at++) begin
+      if (!in_reset(at) && coding[at]) begin
+        writes += queue_write(at);
+        reads += queue_read(at);
+      end
+    end
+    $display("gates: output model: %0d beats from the beat assembly, %0d from the code queue, %0d bulk entries",
+             direct_beats, queue_beats, bulk_entries);
+    $display("gates: the code queue wrote %0d entries into weight SRAMs 2 and 3 and read %0d back", writes, reads);
+    if (bulk_entries == 0) begin
+      fail("no bulk entry went from the beat assembly into the head register");
+    end
+    if (writes == 0 || reads == 0) begin
+      fail("no code queue entry went through the SRAMs behind the bulk entry");
     end
   endtask
 
@@ -939,10 +1429,11 @@ module gec_gates_tb;
     run_unpacker();
     run_queue();
     run_output();
+    count_queue();
     if (unpacker_left != 0) begin
       model_fault(UNPACKER, $sformatf("%0d entries still full at the end, so a take was not seen", unpacker_left));
     end
-    for (int model = 0; model < 2; model++) begin
+    for (int model = 0; model < 3; model++) begin
       if (model_faults[model] != 0) begin
         fail($sformatf("%s: %0d steps disagree with the pins, the first: %s", model_name[model],
                        model_faults[model], model_first[model]));
@@ -995,8 +1486,13 @@ module gec_gates_tb;
         end
       end
 
-      $display("gates: %s %0d edges passed, %0d held while coding, %0d loads, %0d missed", gate_table[gate].key,
-               passed, held, loads, missed);
+      if (gate_table[gate].rule inside {OUTPUT_PACK, OUTPUT_HEAD, OUTPUT_SPARE}) begin
+        $display("gates: %s %0d edges passed, %0d held while coding, %0d loads, %0d missed, %0d beats skipped",
+                 gate_table[gate].key, passed, held, loads, missed, skipped[gate]);
+      end else begin
+        $display("gates: %s %0d edges passed, %0d held while coding, %0d loads, %0d missed", gate_table[gate].key,
+                 passed, held, loads, missed);
+      end
       if (held == 0) begin
         fail($sformatf("%s (%s): never closed while the block was coding", gate_table[gate].key,
                        gate_table[gate].bank));
@@ -1086,6 +1582,31 @@ module gec_gates_tb;
     packets++;
     wait_packets(packets, "subtree 0 behind a held code stream");
     idle(60, "after the held stream");
+
+    // Stop, then write SHIFTS and the rows that the steered subtree reads
+    find_long_subtree();
+    stop_encoder("for the long run");
+    axil_write(16'h000C, FLAT_SHIFTS, "SHIFTS for the long run");
+    write_rows();
+    axil_write(16'h0004, 32'h1, "ENABLE for the long run");
+    wait_ready();
+    idle(20, "after ENABLE");
+
+    // Long run with four subtrees at once behind it, the code stream held
+    // while the bulk entry is in the head register so that entries queue in
+    // weight SRAMs 2 and 3
+    fork
+      hold_after_fill(LONG_HOLD_DELAY, LONG_HOLD_CYCLES, SYMBOL_CYCLES * long_subtree.size() + PACKET_LIMIT);
+      begin
+        send_bytes(long_subtree, "steered subtree");
+        for (int subtree = 0; subtree < 4; subtree++) begin
+          send_subtree(subtree);
+        end
+      end
+    join
+    packets += 5;
+    wait_packets(packets, "steered subtree and subtrees 0 to 3");
+    idle(60, "after the long run");
 
     // Core reset in mid-traffic, then restart
     send_subtree(1);
