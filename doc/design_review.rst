@@ -13,7 +13,9 @@ run hand-over of release 1.6 (*gec specification*, Probability unit and range
 coder), which also ran simulations: a unit bench of the packer with runs of 1
 to 196,610 bytes under random, toggling and long-held TREADY, and directed
 subtrees for carries, beat ends, a core reset and a stop in the middle of a
-long run. Every fault below is settled in the plan, and
+long run. Rows 33 to 39 come from a review of the code queue of release 1.7
+(*gec specification*, Code queue), made from the plan alone before its RTL
+was run. Every fault below is settled in the plan, and
 *gec specification*, *gec interface* and *gec integration notes* describe the
 fixed design. Every bench run named below passes in the sign-off bench check
 recorded in ``runs/``, and the other checks are named with the run that made
@@ -333,3 +335,72 @@ them.
        fault (fill bytes forced to 0xFF) fails the main bench's
        ``test=errors`` and ``test=corner_cases`` on the new RTL.
      - the review's runs, not repeated in the build
+   * - 33
+     - With TREADY held low, 256 entries in the SRAMs and one more offered,
+       a write taken into the only request register either overwrites the
+       oldest entry or sits there, so that the empty head register can never
+       ask for its read when TREADY rises, and the queue stops for good.
+     - serious
+     - A write is asked only while fewer than 256 entries are stored, and a
+       granted write never waits on TREADY, so a read follows it.
+     - ``queue_full`` of ``make code_queue_bench`` (256 entries behind a
+       196,610-byte run, then every byte checked); fault
+       ``queue_full_ignored``
+   * - 34
+     - An entry being read back is counted neither in the SRAMs nor in the
+       head register, so a packer entry offered in those cycles passes the
+       bypass and overtakes it, and IDLE can rise before the last beat has
+       left.
+     - serious
+     - The entry counts as queued from its read until it is in the head
+       register. The bypass and the idle flag both wait for it.
+     - ``queue_drain`` of ``make code_queue_bench``; fault
+       ``queue_read_overtaken``
+   * - 35
+     - "Gives up its last beat in that cycle" would let TREADY reach the head
+       register, the bulk count and the packer, about 175 loads on a port at
+       +11 ps.
+     - serious
+     - Full beats go from the beat assembly to the slice as before while
+       the queue is empty, and the head register empties when the slice's
+       spare register is empty, a register. TREADY reaches only the slice.
+     - the worst paths of the layout (run 057)
+   * - 36
+     - The queue does not fit the goal of 67% utilization: only 24.7 um2 are
+       left, and the plan's registers and selects need about 110 to 140 um2.
+     - serious
+     - Not met. The queue is needed for the throughput target, and the
+       die is fixed. The goal stays, and the routed utilization (67.09%)
+       stands in ``signoff/pending`` with its cause.
+     - ``check_database`` of ``make speed_checks`` (run 057)
+   * - 37
+     - "Every pin of the SRAM is driven from a register" is false: the queue
+       adds a select level at the address, CE, WE and write data of SRAMs 2
+       and 3, and a select between the two SRAMs' read data before any
+       register.
+     - minor
+     - The plan states the select levels, and the SRAM write and address
+       class and the SRAM check cover the pins.
+     - ``make sram_check`` and ``make speed_classes``
+   * - 38
+     - A core reset loses every packet still in the queue, up to about 255
+       whole packets, while the documents said that only the subtree in
+       flight is lost.
+     - minor
+     - *gec specification*, *gec interface* and *gec integration notes* say
+       that every packet whose TLAST beat has not been transferred is lost,
+       and how the node source restarts.
+     - none beyond the documents
+   * - 39
+     - A write can wait about 257 cycles, not 128; the grant rule allows 16
+       accesses a slot, about six of them reads; the longest bulk entry is
+       24,576 beats; the latency table leaves out the head register; the
+       SRAMs are used whenever TREADY stalls a beat, not only behind a bulk
+       entry.
+     - minor
+     - The plan gives these figures. Full beats bypass the head register
+       while the queue is empty, and no write is asked while the slice's
+       spare register is full, so a held code stream alone never uses the
+       SRAMs and stops the node input after as many beats as before.
+     - ``test=backpressure`` of the main bench (each held stall reaches the
+       node input), run 058

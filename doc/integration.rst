@@ -563,13 +563,16 @@ Both resets are synchronous and active low. The table contents survive both,
 so you do not need to reload the tables after a reset. At power-up, assert
 both resets at their minimum length or longer.
 
-A core reset alone abandons the subtree in flight, and its code packet ends
-without TLAST. Reset the DMA channel that takes ``m_axis_code`` together with
-the core, so that it discards the partial packet instead of joining it to the
-next one. A core reset also clears CTRL.ENABLE, and the block accepts no node
-beat until software enables it again. Before that, the node source must
-restart at a subtree root, either by sending the abandoned subtree again from
-its root or by moving on to the next one. The sequence is:
+A core reset alone abandons the subtree in flight and loses every code packet
+whose TLAST beat has not been transferred. Behind a long run of pending bytes
+the block can hold the packets of many whole subtrees that it has already
+accepted, so count the packets that the DMA channel has received and restart
+from the first subtree whose packet did not arrive whole. The packet being
+sent ends without TLAST. Reset the DMA channel that takes ``m_axis_code``
+together with the core, so that it discards the partial packet instead of
+joining it to the next one. A core reset also clears CTRL.ENABLE, and the
+block accepts no node beat until software enables it again. Before that, the
+node source must restart at a subtree root. The sequence is:
 
 1. Hold ``rst_n`` low for at least 16 clk cycles and reset the DMA channel.
 2. Restart the node source at a subtree root.

@@ -272,7 +272,8 @@ packets leave in subtree order. A packet of n bytes is sent as follows.
 * A new packet starts in a new beat.
 
 The first byte of every packet is 0, and a packet holds at least five bytes. A
-packet abandoned by a core reset ends without TLAST.
+core reset loses every packet whose TLAST beat has not been transferred, and
+the packet being sent ends without TLAST.
 
 AXI4-Lite
 =========
@@ -727,5 +728,6 @@ Where requests meet
    * - AXI reset while a subtree is in flight
      - the subtree is accepted to its TLAST and coded with the copy in use,
        then the core stops
-   * - core reset while a subtree is in flight
-     - the subtree is abandoned and its packet ends without TLAST
+   * - core reset while a subtree is in flight, or while code beats wait
+     - the subtree is abandoned, every packet whose TLAST beat has not been
+       transferred is lost, and the one being sent ends without TLAST

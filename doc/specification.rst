@@ -223,8 +223,9 @@ Memories
    * - weight 2 and 3
      - fakeram_256x128
      - 256 x 128
-     - 16 INT8 weights per row
-     - 128 reads
+     - 16 INT8 weights per row in rows 32 to 159, code queue entries in the
+       other rows
+     - 128 reads, and code queue accesses in free cycles
    * - bias
      - fakeram7_256x32
      - 256 x 32
@@ -239,10 +240,12 @@ biases, those of logits 64p+i and 64p+32+i, and words 0 to 127 are used.
 The macros have no write mask. Tables are written over AXI4-Lite through a
 staging register that collects a row and commits it with the row's last word.
 Table writes are accepted only while the encoder is stopped and idle, so they
-never meet a read. The row layouts and the commit rule are given in
+never meet a read or the code queue, which uses the rows of weight SRAMs 2
+and 3 that hold no weight (see *Code queue*). The row layouts and the commit rule are given in
 *gec interface*, section Table windows. Each macro sits behind a wrapper with
 a registered read, and its read data is captured in a register before any
-logic.
+logic, except the code queue's read data, which passes two selects into the
+head register of the queue.
 
 MAC array and schedule
 ======================
@@ -256,7 +259,7 @@ weight SRAM g, one INT8 weight a lane each cycle, so the four SRAMs read one
 layer, with the weight from context element j to hidden output n in lane n
 (groups 0 and 1). Row 32 + 32p + j holds pass p (0 to 3) of the output layer,
 with the weight from hidden element j to logit 64p + n in lane n. Rows 160 to
-255 are unused.
+255 hold no weight.
 
 Each lane holds a weight register (8 bits), its own copy of the broadcast
 activation (8), a product register (16), an accumulator (32) and a result
@@ -381,11 +384,6 @@ node beat b is accepted and F(b) the index of its first byte in the workload::
 
 where b0 is the first beat with F >= 128 and b1 the first beat with
 F >= N - 128, for N bytes in the workload. The figure must be at most 160.
-One exception is known and listed as a miss: a run of pending bytes far longer
-than about 12,800 bytes, followed at once by coding that emits a byte for
-nearly every symbol, stops the array once for about R / 8 - 1,600 cycles (see
-*Probability unit and range coder*). A 65,535-byte subtree with a run of
-65,536 bytes, followed by eight subtrees of 500 random bytes, gives 160.101.
 
 The array size is a parameter. L = 32 and L = 16 use 2 and 4 physical rows per
 logical row and take C = 288 and 576 cycles a symbol. At L = 32 and 16 the
@@ -459,7 +457,8 @@ probability unit takes the first logit of a symbol.
      - between rows. Groups 2 and 3 stop for 29 edges of every full slot,
        while the hidden rows are read, and all four stop when the array is
        idle.
-     - 0 to 3 after each read of weight SRAM g
+     - 0 to 3 after each array read of weight SRAM g (rows 0 to 159).
+       Code queue accesses do not open the gate.
    * - drain chain k (0, 1)
      - the load flags and the result registers of lanes 32k to 32k+31
      - from the load of a pass's sums until its 32 results have shifted out.
@@ -482,8 +481,10 @@ probability unit takes the first logit of a symbol.
 
 In a sustained run, groups 0 and 1, chain 0 and the coder clock never stop.
 In the packer, the byte lanes of the beat being assembled load on each edge
-at which part of a run is written into them, one to eight bytes, and the
-spare beat register on each edge at which a full beat moves into it.
+at which part of a run is written into them, one to eight bytes, the head
+register of the code queue on each edge at which it takes a bulk entry from
+the beat assembly or an entry from the SRAMs (one edge after a queue read),
+and the spare beat register on each edge at which a beat moves into it.
 
 Every gate is open while its domain is in reset. Each enable includes the
 inverted core reset, so each gated clock gives every edge from e3 to f2 of a
@@ -531,22 +532,85 @@ budget is the 160 cycles of a full slot.
 The flush adds five ``shift_low`` steps at the end of a subtree. A shift that
 emits hands its whole run to the packer in one cycle, as a head byte (cache
 plus carry), a fill byte (0xFF, or 0x00 after a carry), a byte count of up to
-18 bits and a last flag. The packer writes a run into the current 64-bit beat,
-up to eight bytes a cycle, so a run of R bytes takes about R / 8 cycles, and
-hands full beats to the output register slice at the east edge.
+18 bits and a last flag. The packer holds the run that it is writing and up to
+eight short runs (seven bytes or fewer) in a hand-over FIFO, and it takes a
+long run only when the FIFO is empty and no run is being written.
 
-The packer holds the run that it is writing and up to eight short runs (seven
-bytes or fewer) in a hand-over FIFO. A long run is taken only when the FIFO is
-empty and no run is being written. The coder therefore waits on a shift that
-emits only when a long run follows a run still being written, or when eight
-short runs are waiting. Ordinary coding hands over at most three runs a
-symbol, each written within a few cycles, so the coder waits at most a few
-cycles of its budget. A long run released at a flush is written while the next
-subtree is coded, and the result queue and the FIFO cover about ten symbols of
-that subtree, so a run of up to about 12,800 bytes never stops the array
-(estimate from the queue depths). A longer run followed at once by subtrees
-that emit a byte for nearly every symbol stops the array for about R / 8 -
-1,600 cycles, once (a listed miss, see *Throughput*).
+The packer writes a run into the current 64-bit beat, up to eight bytes a
+cycle. Once the beat that holds the head byte is full, a run that still has
+more than eight bytes hands its whole fill beats on as one bulk entry (the fill
+byte and the number of beats) in one cycle, and its last one to eight bytes go
+into the next beat. A run of any length therefore leaves the packer within
+three cycles of its start, and the coder waits on a shift only for a cycle or
+two, or while the packer waits for the code queue.
+
+Code queue
+----------
+
+The packer hands full beats to the output register slice at the east edge. A
+long run's bulk entry, and every entry that follows one until the queue has
+emptied, goes through the code queue instead. An entry is 74 bits wide. It is
+either a beat (64 data bits, TKEEP and TLAST) or a bulk entry (the fill bit and
+the number of beats less one). The queue sends a beat once and a bulk entry as
+that many beats of the fill byte, one a cycle, with TKEEP all ones and TLAST
+low. A bulk entry holds at most 24,576 beats and is never the last beat of a
+packet.
+
+The queue is a head register in front of the slice and 256 entries in the rows
+of weight SRAMs 2 and 3 that hold no weight: rows 0 to 31 (lanes 32 to 63 of
+the hidden rows) and rows 160 to 255. Entry i (0 to 255) is in SRAM 2 for even
+i and in SRAM 3 for odd i, in row k = floor(i / 2) for k below 32 and in row
+k + 128 above.
+
+While the head register and the SRAMs are empty, a full beat goes from the
+packer into the slice when the slice's spare register is empty, exactly as
+without the queue, and a bulk entry goes into the head register. Otherwise the
+packer's entry is written into the SRAMs, and the head register is loaded from
+them in order once it is empty. The slice takes beats from the head register
+while it holds one. No write is asked while the spare register is full (a
+write asked before it filled still takes place), so with the queue empty a
+held code stream stops the packer, the coder and then the node input after
+the same number of beats as without the queue. Only the slice's registers see
+``m_axis_code_tready``.
+
+The queue keeps one request in a register: a write of the entry that the
+packer offers, asked only while fewer than 256 entries are stored, or else a
+read when the head register is empty and no read is under way. The array
+grants the request for the next cycle when the scheduler's next row reads
+neither SRAM 2 nor SRAM 3 and no queue access was made in the cycle before.
+SRAMs 2 and 3 then take their address from the request, their CE and WE from
+the registered grant, and bits 73 to 0 of their write data from the offered
+entry, each through one more select level than the table path. Read data
+passes two selects (SRAM 2 or SRAM 3, and the SRAMs or the packer's bulk
+entry) into the head register, which captures it. The entry counts as queued until it is in the head register, so
+no entry overtakes it and the core is not idle meanwhile. The queue is empty
+whenever the core is idle, so table writes, which are accepted only then,
+never meet it, and the rows that it uses hold no weight, so it never changes
+the code.
+
+Sizing. A subtree of n bytes gives at most 3n + 5 code bytes, in at most
+ceil((3n + 5) / 8) beats, which is at most n for every n of 1 or more, and a
+bulk entry stands for at least one beat. The packer therefore adds at most one
+entry to the queue per symbol on average. The longest run, 196,610 bytes,
+holds the head register for at most 24,576 cycles, in which the array codes at
+most 154 symbols, and the SRAMs hold 256 entries. In a sustained run SRAMs 2
+and 3 are free during the 32 hidden rows of each full slot. The grant rule
+allows 16 accesses there, about six of them reads because a read takes about
+five cycles from its request to the head register, while the queue needs at
+most one write and one read a symbol. It therefore empties again within about
+40 symbols after a bulk entry has gone.
+
+An entry that must be written waits for a free cycle of the SRAMs, up to about
+257 cycles when a full slot is followed by an output-only slot. The packer
+holds the entry meanwhile, and the hand-over FIFO takes the coder's runs, at
+most eight a symbol (three shifts and the five of a flush). Once 256 entries
+are stored, which takes a bulk entry of thousands of beats and a code stream
+held for much of its time, the packer, the coder and the array wait as before.
+
+The queue adds 132 registers (the head register, the request, the indices and
+counts, and the grant registers beside the SRAMs) and about 100 um2 of cells,
+0.2% of the core. The routed block of release 1.7 fills 67.09% of the core
+against the goal of 67% (run 057), a listed miss.
 
 Counters
 ========
@@ -658,8 +722,10 @@ including the reset pair itself and the gate enables.
 Core reset alone
 ----------------
 
-A core reset abandons the subtree in flight. Its code packet ends without
-TLAST, and the beats already sent stay sent. The core returns to STOPPED, its
+A core reset abandons the subtree in flight and every code packet that has
+not been sent in full. Behind a long run the code queue can hold the packets of
+many whole subtrees, up to 257 beats, and these are lost too. A packet cut
+short ends without TLAST, and the beats already sent stay sent. The core returns to STOPPED, its
 configuration copy, sticky errors and counters clear, and every queue and the
 coder state clear. The AXI4-Lite side holds ENABLE at 0 while it sees the core
 reset, so ENABLE reads 0 afterwards and no node beat is accepted until
