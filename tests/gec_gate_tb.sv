@@ -619,6 +619,17 @@ module gec_gate_tb;
     $finish;
   end
 
+  // Hold the code stream behind the long run's first beat of 0xFF bytes
+  // This runs as a process of its own, not a branch of a fork in the main
+  // sequence, because the simulator of the sign-off mutant runs splits its
+  // output and then loses the fork's join.
+  bit long_hold_armed = 1'b0;
+
+  initial begin
+    wait (long_hold_armed);
+    hold_after_fill(LONG_HOLD_DELAY, LONG_HOLD_CYCLES, LONG_WAIT);
+  end
+
   // Subtrees: one symbol, three, and nine with eight full slots
   byte unsigned one_byte [$] = '{8'h00};
   byte unsigned three_bytes [$] = '{8'h81, 8'h00, 8'h00};
@@ -688,15 +699,11 @@ module gec_gate_tb;
     // while the bulk entry is in the head register so that entries queue in
     // weight SRAMs 2 and 3 between the array reads
     find_long_subtree();
-    fork
-      hold_after_fill(LONG_HOLD_DELAY, LONG_HOLD_CYCLES, LONG_WAIT);
-      begin
-        send_subtree(long_subtree, "steered subtree");
-        send_subtree(nine_bytes, "nine-byte subtree behind the long run");
-        send_subtree(one_byte, "one-byte subtree behind the long run");
-        send_subtree(three_bytes, "three-byte subtree behind the long run");
-      end
-    join
+    long_hold_armed = 1'b1;
+    send_subtree(long_subtree, "steered subtree");
+    send_subtree(nine_bytes, "nine-byte subtree behind the long run");
+    send_subtree(one_byte, "one-byte subtree behind the long run");
+    send_subtree(three_bytes, "three-byte subtree behind the long run");
     packets += 4;
     wait_packets(packets, LONG_WAIT, "steered subtree and three subtrees behind it");
     idle(60, "after the long run");

@@ -1511,6 +1511,17 @@ module gec_gates_tb;
     end
   endtask
 
+  // Hold the code stream behind the long run's first beat of 0xFF bytes
+  // This runs as a process of its own, not a branch of a fork in the main
+  // sequence, because the simulator of the sign-off mutant runs splits its
+  // output and then loses the fork's join.
+  bit long_hold_armed = 1'b0;
+
+  initial begin
+    wait (long_hold_armed);
+    hold_after_fill(LONG_HOLD_DELAY, LONG_HOLD_CYCLES, SYMBOL_CYCLES * long_subtree.size() + PACKET_LIMIT);
+  end
+
   initial begin
     int packets;
 
@@ -1595,15 +1606,11 @@ module gec_gates_tb;
     // Long run with four subtrees at once behind it, the code stream held
     // while the bulk entry is in the head register so that entries queue in
     // weight SRAMs 2 and 3
-    fork
-      hold_after_fill(LONG_HOLD_DELAY, LONG_HOLD_CYCLES, SYMBOL_CYCLES * long_subtree.size() + PACKET_LIMIT);
-      begin
-        send_bytes(long_subtree, "steered subtree");
-        for (int subtree = 0; subtree < 4; subtree++) begin
-          send_subtree(subtree);
-        end
-      end
-    join
+    long_hold_armed = 1'b1;
+    send_bytes(long_subtree, "steered subtree");
+    for (int subtree = 0; subtree < 4; subtree++) begin
+      send_subtree(subtree);
+    end
     packets += 5;
     wait_packets(packets, "steered subtree and subtrees 0 to 3");
     idle(60, "after the long run");
