@@ -133,54 +133,111 @@ set short [short_ports]
 set short_before [llength $short]
 progress "$short_before port paths below $port_target ps without reconvergence credit"
 
-# Move every cell of each short path, the launching register included, to
-# SLVT of the same footprint, and keep the move only where the path gains
-# and hold stays above the pad target. Clock buffers stay as they are. The rounds
-# repeat while cells move, because a port's worst path can change to another
-# endpoint once its first path has gained.
+# Return the cells of a path, the launching register included
+proc path_cells {path} {
+    set names {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set name [get_full_name [get_property $pin instance]]
+        if {$name ni $names} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# Move cells to SLVT of the same footprint, keeping a move only where the
+# slack that the command returns gains and hold stays above the pad target.
+# Clock buffers stay as they are.
+proc move_to_slvt {names slack_command} {
+    global block database swapped hold_pad_target
+    foreach name $names {
+        if {[dict exists $swapped $name]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem vt]} {
+            continue
+        }
+        set twin [$database findMaster ${stem}SL]
+        if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
+            continue
+        }
+        set old [$master getName]
+        set old_slack [{*}$slack_command]
+        replace_cell $name ${stem}SL
+        if {[{*}$slack_command] <= $old_slack || [cell_hold $name] < $hold_pad_target} {
+            replace_cell $name $old
+            continue
+        }
+        dict set swapped $name $old
+    }
+}
+
+proc port_slack {port} {
+    get_property [port_path $port] slack
+}
+
+# Move every cell of each short port path to SLVT. The rounds repeat while
+# cells move, because a port's worst path can change to another endpoint once
+# its first path has gained.
 set swapped {}
 for {set round 1} {$round <= 4 && [llength $short] > 0} {incr round} {
     set moved [dict size $swapped]
     foreach entry $short {
-        lassign $entry slack port_name
-        set port [get_ports $port_name]
-        set names {}
-        foreach point [get_property [port_path $port] points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port]} {
-                continue
-            }
-            set name [get_full_name [get_property $pin instance]]
-            if {$name ni $names} {
-                lappend names $name
-            }
-        }
-        foreach name $names {
-            if {[dict exists $swapped $name]} {
-                continue
-            }
-            set inst [$block findInst $name]
-            set master [$inst getMaster]
-            if {[$master isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem vt]} {
-                continue
-            }
-            set twin [$database findMaster ${stem}SL]
-            if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
-                continue
-            }
-            set old [$master getName]
-            set old_slack [get_property [port_path $port] slack]
-            replace_cell $name ${stem}SL
-            if {[get_property [port_path $port] slack] <= $old_slack || [cell_hold $name] < $hold_pad_target} {
-                replace_cell $name $old
-                continue
-            }
-            dict set swapped $name $old
-        }
+        set port [get_ports [lindex $entry 1]]
+        move_to_slvt [path_cells [port_path $port]] [list port_slack $port]
     }
     set short [short_ports]
     set moved [expr {[dict size $swapped] - $moved}]
     progress "round $round: $moved cells moved, [llength $short] port paths below the target"
+    if {$moved == 0} {
+        break
+    }
+}
+
+# Move the cells of short clock-gate enable paths to SLVT, with the credit
+# that the sign-off timing gives them
+sta::set_crpr_enabled 1
+set enables [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICG*"] -filter "direction == input"]
+set enables [lsearch -all -inline -glob [lmap pin $enables {get_full_name $pin}] */ENA]
+
+proc gate_path {name} {
+    lindex [find_timing_paths -to [get_pins $name] -path_delay max -corner ss -group_path_count 1] 0
+}
+
+proc gate_slack {name} {
+    get_property [gate_path $name] slack
+}
+
+proc short_gates {} {
+    global enables gate_target
+    set found {}
+    foreach name $enables {
+        set path [gate_path $name]
+        if {$path ne "" && [get_property $path slack] < $gate_target} {
+            lappend found [list [get_property $path slack] $name]
+        }
+    }
+    return [lsort -real -index 0 $found]
+}
+
+set gates_short [short_gates]
+set gates_before [llength $gates_short]
+progress "$gates_before clock-gate enables below $gate_target ps"
+for {set round 1} {$round <= 4 && [llength $gates_short] > 0} {incr round} {
+    set moved [dict size $swapped]
+    foreach entry $gates_short {
+        set name [lindex $entry 1]
+        move_to_slvt [path_cells [gate_path $name]] [list gate_slack $name]
+    }
+    set gates_short [short_gates]
+    set moved [expr {[dict size $swapped] - $moved}]
+    progress "gate round $round: $moved cells moved, [llength $gates_short] enables below the target"
     if {$moved == 0} {
         break
     }
@@ -210,6 +267,12 @@ puts $report "Port paths left below the target"
 foreach entry $left {
     lassign $entry slack port_name
     puts $report [format "  %8.1f ps  %s" $slack $port_name]
+}
+puts $report ""
+puts $report [format "Clock-gate enables below %.1f ps at SS: %d before, %d after" $gate_target $gates_before [llength $gates_short]]
+foreach entry $gates_short {
+    lassign $entry slack name
+    puts $report [format "  %8.1f ps  %s" $slack [plain_name $name]]
 }
 sta::set_crpr_enabled 1
 set after_setup [worst_slack -max -corner ss]

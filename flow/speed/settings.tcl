@@ -26,6 +26,13 @@ set recover_setup_target 15.0
 set port_target 20.0
 set port_floor 12.0
 
+# Setup (ps) that each clock-gate enable must keep at SS in the flow's timer
+# An enable ends on a long net to a gate placed at its clock branch, and the
+# gate's setup grows with the enable's slew, so sign-off read the enable of
+# the node queue's gate at +9.8 ps where the flow read +19.0 ps (run 058).
+# The ECO moves the cells of shorter enable paths to SLVT, like port paths.
+set gate_target 20.0
+
 # Utilization
 # The speed grade may fill the fixed outline to 67%, as its goal allows.
 set utilization_tolerance 0.01
