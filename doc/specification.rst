@@ -245,7 +245,7 @@ and 3 that hold no weight (see *Code queue*). The row layouts and the commit rul
 *gec interface*, section Table windows. Each macro sits behind a wrapper with
 a registered read, and its read data is captured in a register before any
 logic, except the code queue's read data, which passes two selects into the
-registers of the output slice.
+head register of the queue.
 
 MAC array and schedule
 ======================
@@ -481,8 +481,10 @@ probability unit takes the first logit of a symbol.
 
 In a sustained run, groups 0 and 1, chain 0 and the coder clock never stop.
 In the packer, the byte lanes of the beat being assembled load on each edge
-at which part of a run is written into them, one to eight bytes, and the spare
-beat register on each edge at which a beat moves into it.
+at which part of a run is written into them, one to eight bytes, the head
+register of the code queue on each edge at which it takes a bulk entry from
+the beat assembly or an entry from the SRAMs (one edge after a queue read),
+and the spare beat register on each edge at which a beat moves into it.
 
 Every gate is open while its domain is in reset. Each enable includes the
 inverted core reset, so each gated clock gives every edge from e3 to f2 of a
@@ -493,8 +495,7 @@ shift mode ``scan_en`` opens every gate through its test enable.
 The clock-gate bench (``tests/gec_gate_tb.sv``) follows each gated clock edge
 by edge against this table, through idle gaps, subtrees of one, three and
 nine bytes (hidden-only, output-only and full slots), bias writes, a held code
-stream, a core reset, and a long run held at the port while later subtrees
-queue behind it in weight SRAMs 2 and 3.
+stream and a core reset.
 
 Probability unit and range coder
 ================================
@@ -531,16 +532,17 @@ budget is the 160 cycles of a full slot.
 The flush adds five ``shift_low`` steps at the end of a subtree. A shift that
 emits hands its whole run to the packer in one cycle, as a head byte (cache
 plus carry), a fill byte (0xFF, or 0x00 after a carry), a byte count of up to
-18 bits and a last flag. The packer takes a run into its run register once
-the run before it has been written.
+18 bits and a last flag. The packer holds the run that it is writing and up to
+eight short runs (seven bytes or fewer) in a hand-over FIFO, and it takes a
+long run only when the FIFO is empty and no run is being written.
 
 The packer writes a run into the current 64-bit beat, up to eight bytes a
 cycle. Once the beat that holds the head byte is full, a run that still has
 more than eight bytes hands its whole fill beats on as one bulk entry (the fill
 byte and the number of beats) in one cycle, and its last one to eight bytes go
 into the next beat. A run of any length therefore leaves the packer within
-three cycles of its start, and the coder waits a cycle on each run that it
-hands over, or longer while the packer waits for the code queue.
+three cycles of its start, and the coder waits on a shift only for a cycle or
+two, or while the packer waits for the code queue.
 
 Code queue
 ----------
@@ -554,21 +556,18 @@ that many beats of the fill byte, one a cycle, with TKEEP all ones and TLAST
 low. A bulk entry holds at most 24,576 beats and is never the last beat of a
 packet.
 
-The queue is 256 entries in the rows
+The queue is a head register in front of the slice and 256 entries in the rows
 of weight SRAMs 2 and 3 that hold no weight: rows 0 to 31 (lanes 32 to 63 of
 the hidden rows) and rows 160 to 255. Entry i (0 to 255) is in SRAM 2 for even
 i and in SRAM 3 for odd i, in row k = floor(i / 2) for k below 32 and in row
 k + 128 above.
 
-A bulk register beside the slice holds the bulk entry being sent (its fill bit
-and the beats left). While the bulk register and the SRAMs are empty, a full
-beat goes from the packer into the slice when the slice's spare register is
-empty, exactly as without the queue, and a bulk entry goes into the bulk
-register. Otherwise the packer's entry is written into the SRAMs and read back
-in order. A read is asked only while no bulk entry is being sent and the
-spare register is empty, and nothing else enters the slice until its data
-arrives, so a beat read back goes straight into the slice and a bulk entry
-read back into the bulk register. No write is asked while the spare register is full (a
+While the head register and the SRAMs are empty, a full beat goes from the
+packer into the slice when the slice's spare register is empty, exactly as
+without the queue, and a bulk entry goes into the head register. Otherwise the
+packer's entry is written into the SRAMs, and the head register is loaded from
+them in order once it is empty. The slice takes beats from the head register
+while it holds one. No write is asked while the spare register is full (a
 write asked before it filled still takes place), so with the queue empty a
 held code stream stops the packer, the coder and then the node input after
 the same number of beats as without the queue. Only the slice's registers see
@@ -576,15 +575,14 @@ the same number of beats as without the queue. Only the slice's registers see
 
 The queue keeps one request in a register: a write of the entry that the
 packer offers, asked only while fewer than 256 entries are stored, or else a
-read. The array
+read when the head register is empty and no read is under way. The array
 grants the request for the next cycle when the scheduler's next row reads
 neither SRAM 2 nor SRAM 3 and no queue access was made in the cycle before.
 SRAMs 2 and 3 then take their address from the request, their CE and WE from
 the registered grant, and bits 73 to 0 of their write data from the offered
 entry, each through one more select level than the table path. Read data
-passes two selects (SRAM 2 or SRAM 3, and the slice's source) into the
-slice's port or spare register, which captures it. The entry counts as queued
-until it is in the slice or the bulk register, so
+passes two selects (SRAM 2 or SRAM 3, and the SRAMs or the packer's bulk
+entry) into the head register, which captures it. The entry counts as queued until it is in the head register, so
 no entry overtakes it and the core is not idle meanwhile. The queue is empty
 whenever the core is idle, so table writes, which are accepted only then,
 never meet it, and the rows that it uses hold no weight, so it never changes
@@ -594,27 +592,25 @@ Sizing. A subtree of n bytes gives at most 3n + 5 code bytes, in at most
 ceil((3n + 5) / 8) beats, which is at most n for every n of 1 or more, and a
 bulk entry stands for at least one beat. The packer therefore adds at most one
 entry to the queue per symbol on average. The longest run, 196,610 bytes,
-holds the bulk register for at most 24,576 cycles, in which the array codes at
+holds the head register for at most 24,576 cycles, in which the array codes at
 most 154 symbols, and the SRAMs hold 256 entries. In a sustained run SRAMs 2
 and 3 are free during the 32 hidden rows of each full slot. The grant rule
 allows 16 accesses there, about six of them reads because a read takes about
-five cycles from its request to the slice, while the queue needs at
+five cycles from its request to the head register, while the queue needs at
 most one write and one read a symbol. It therefore empties again within about
 40 symbols after a bulk entry has gone.
 
 An entry that must be written waits for a free cycle of the SRAMs, up to about
 257 cycles when a full slot is followed by an output-only slot. The packer
-holds the entry meanwhile, and the coder waits on its next run. Behind a bulk
-entry the slots bring a free cycle every 160, so the coder then keeps pace
-with the array at 160 cycles a symbol (``runs_packets`` with subtrees of one
-to six bytes). Once 256 entries
+holds the entry meanwhile, and the hand-over FIFO takes the coder's runs, at
+most eight a symbol (three shifts and the five of a flush). Once 256 entries
 are stored, which takes a bulk entry of thousands of beats and a code stream
 held for much of its time, the packer, the coder and the array wait as before.
 
-The queue adds 60 registers (the bulk register, the request, the indices and
-counts, and the grant registers beside the SRAMs), and the hand-over FIFO of
-eight runs that release 1.6 needed while the packer wrote a long run, 104
-registers, is gone.
+The queue adds 132 registers (the head register, the request, the indices and
+counts, and the grant registers beside the SRAMs) and about 100 um2 of cells,
+0.2% of the core. The routed block of release 1.7 fills 67.09% of the core
+against the goal of 67% (run 057), a listed miss.
 
 Counters
 ========

@@ -40,11 +40,13 @@ module gec_code_output (
     reg        pack_last_q;
     reg        pack_full_q;
 
-    // Bulk entry being sent
+    // Code queue head
     reg        head_valid_q;
     reg        head_final_q;
-    reg        head_fill_q;
     reg [14:0] head_left_q;
+    reg [63:0] head_data_q;
+    reg [7:0]  head_keep_q;
+    reg        head_last_q;
 
     // Output slice, port register and spare
     reg [63:0] port_data_q;
@@ -57,8 +59,15 @@ module gec_code_output (
     reg        spare_valid_q;
 
     // Run hand-overs from the coder
-    // A run is taken into the run register once the run before it has been
-    // written, which takes one cycle for a short run and three for a long one.
+    // A run of up to seven bytes can wait in the hand-over FIFO. A longer one
+    // is taken only into the run register, once the FIFO is empty, so that an
+    // entry needs just a 3-bit count.
+    wire        run_small = run_count[17:3] == 15'd0;
+    wire        fifo_valid;
+    wire [12:0] fifo_data;
+    wire [3:0]  fifo_count;
+    wire        fifo_full = fifo_count[3];
+
     reg        work_valid_q;
     reg        work_first_q;
     reg [7:0]  work_head_q;
@@ -66,9 +75,27 @@ module gec_code_output (
     reg [17:0] work_left_q;
     reg        work_last_q;
 
-    wire load_direct = run_valid & ~work_valid_q;
+    wire load_fifo;
+    wire run_direct = ~fifo_valid & ~work_valid_q;
+    wire load_direct = run_valid & run_direct;
+    wire fifo_push = run_valid & ~run_direct & run_small & ~fifo_full;
 
-    assign run_ready = ~work_valid_q;
+    assign run_ready = run_direct | (run_small & ~fifo_full);
+
+    gec_fifo #(
+        .WIDTH      (13),
+        .DEPTH_BITS (3)
+    ) u_run_queue (
+        .clk        (clk),
+        .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
+        .push       (fifo_push),
+        .push_data  ({run_head, run_carry, run_count[2:0], run_last}),
+        .pop        (load_fifo),
+        .valid      (fifo_valid),
+        .data       (fifo_data),
+        .count      (fifo_count)
+    );
 
     // Write the run into the beat, up to the end of the beat or of the run
     // The head byte goes first, then the fill bytes, 0xFF or 0x00 after a
@@ -90,10 +117,12 @@ module gec_code_output (
     wire [7:0]  fill_byte = {8{~work_carry_q}};
     wire        bulk_taken = bulk & offer_accept;
 
+    assign load_fifo = fifo_valid & (~work_valid_q | (take & run_ends));
+
     always @(posedge clk) begin
         if (!core_rst_n) begin
             work_valid_q <= 1'b0;
-        end else if (load_direct) begin
+        end else if (load_fifo | load_direct) begin
             work_valid_q <= 1'b1;
         end else if (take & run_ends) begin
             work_valid_q <= 1'b0;
@@ -101,7 +130,13 @@ module gec_code_output (
     end
 
     always @(posedge clk) begin
-        if (load_direct) begin
+        if (load_fifo) begin
+            work_first_q <= 1'b1;
+            work_head_q <= fifo_data[12:5];
+            work_carry_q <= fifo_data[4];
+            work_left_q <= {15'd0, fifo_data[3:1]};
+            work_last_q <= fifo_data[0];
+        end else if (load_direct) begin
             work_first_q <= 1'b1;
             work_head_q <= run_head;
             work_carry_q <= run_carry;
@@ -194,15 +229,14 @@ module gec_code_output (
     wire queue_clear = stored_empty & ~request_valid_q & ~read_wait_q;
     wire head_push = head_valid_q & ~spare_valid_q;
     wire head_pop = head_push & head_final_q;
+    wire head_free = ~head_valid_q | head_pop;
     wire beat_direct = pack_full_q & ~head_valid_q & queue_clear & ~spare_valid_q;
     wire bulk_direct = bulk & ~head_valid_q & queue_clear;
     wire write_done = queue_access & request_write_q;
     wire read_done = queue_access & ~request_write_q;
     wire ask_write = offer & (head_valid_q | ~queue_clear) & ~stored_full & ~spare_valid_q;
-    wire ask_read = ~stored_empty & ~read_wait_q & ~head_valid_q & ~spare_valid_q;
-    wire read_bulk = queue_rdata_valid & queue_rdata[73];
-    wire read_push = queue_rdata_valid & ~queue_rdata[73];
-    wire slice_push = read_push | head_push | beat_direct;
+    wire ask_read = ~stored_empty & ~read_wait_q & head_free;
+    wire slice_push = head_push | beat_direct;
 
     assign offer_accept = beat_direct | bulk_direct | write_done;
 
@@ -257,25 +291,37 @@ module gec_code_output (
     assign queue_row = request_row_q;
     assign queue_wdata = offer_entry;
 
-    // Send a bulk entry as its fill beats, one a cycle
-    // A read is asked only while no bulk entry is being sent and the spare
-    // register is empty, and nothing else enters the slice until the read
-    // data arrives, so a beat read from the SRAMs goes straight into the
-    // slice.
-    wire        head_load = bulk_direct | read_bulk;
-    wire [15:0] head_entry = read_bulk ? queue_rdata[15:0] : offer_entry[15:0];
+    // Load the head register with a bulk entry or a queue read
+    // A bulk entry is expanded into its fill data at the load, and the head
+    // register then sends that beat as often as the entry says.
+    wire        head_load = bulk_direct | queue_rdata_valid;
+    wire [73:0] head_entry = queue_rdata_valid ? queue_rdata : offer_entry;
+    wire        head_entry_bulk = head_entry[73];
+    wire        head_clk;
 
+    gec_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_data_q <= head_entry_bulk ? {64{head_entry[15]}} : head_entry[63:0];
+        head_keep_q <= head_entry[71:64];
+        head_last_q <= head_entry[72];
+    end
+
+    // Count the beats of a bulk entry down to its last
     always @(posedge clk) begin
         if (!core_rst_n) begin
             head_valid_q <= 1'b0;
             head_final_q <= 1'b0;
-            head_fill_q <= 1'b0;
             head_left_q <= 15'd0;
         end else if (head_load) begin
             head_valid_q <= 1'b1;
-            head_final_q <= head_entry[14:0] == 15'd0;
-            head_fill_q <= head_entry[15];
-            head_left_q <= head_entry[14:0];
+            head_final_q <= ~head_entry_bulk | (head_entry[14:0] == 15'd0);
+            head_left_q <= head_entry_bulk ? head_entry[14:0] : 15'd0;
         end else if (head_pop) begin
             head_valid_q <= 1'b0;
         end else if (head_push) begin
@@ -298,11 +344,11 @@ module gec_code_output (
         .gated_clk   (spare_clk)
     );
 
-    // Take a beat read from the SRAMs, a fill beat of a bulk entry, or the
-    // beat assembly's
-    wire [63:0] slice_data = read_push ? queue_rdata[63:0] : (head_valid_q ? {64{head_fill_q}} : pack_data_q);
-    wire [7:0]  slice_keep = read_push ? queue_rdata[71:64] : (head_valid_q ? 8'hFF : pack_keep_q);
-    wire        slice_last = read_push ? queue_rdata[72] : (~head_valid_q & pack_last_q);
+    // Take beats from the head register while it holds one, else from the
+    // beat assembly
+    wire [63:0] slice_data = head_valid_q ? head_data_q : pack_data_q;
+    wire [7:0]  slice_keep = head_valid_q ? head_keep_q : pack_keep_q;
+    wire        slice_last = head_valid_q ? head_last_q : pack_last_q;
 
     always @(posedge spare_clk) begin
         spare_data_q <= slice_data;
@@ -376,7 +422,7 @@ module gec_code_output (
     assign code_bytes_pulse = bytes_pulse_q;
     assign code_packet_pulse = packet_pulse_q;
     assign code_stall_pulse = stall_pulse_q;
-    assign out_idle = ~work_valid_q & ~pack_full_q & ~(|pack_keep_q) & ~head_valid_q & stored_empty &
+    assign out_idle = ~fifo_valid & ~work_valid_q & ~pack_full_q & ~(|pack_keep_q) & ~head_valid_q & stored_empty &
                       ~request_valid_q & ~read_wait_q & ~port_valid_q & ~spare_valid_q & ~(|bytes_pulse_q);
 
 endmodule

@@ -893,10 +893,8 @@ module gec_code_queue_tb;
     drain_all();
     $display("%s: %0d short runs in %0d cycles, run_ready low in %0d, %0d beats completed", test_name, burst_runs,
              burst_edges, burst_low, burst_beats);
-    // The packer takes a run once the one before it is written, so each run
-    // can hold run_ready low for a cycle, and each full beat for one more
-    if (burst_low > burst_runs + burst_beats) begin
-      fail($sformatf("run_ready low in %0d cycles for %0d runs and %0d beats", burst_low, burst_runs, burst_beats));
+    if (burst_low > 2 * burst_beats) begin
+      fail($sformatf("run_ready low in %0d cycles for %0d beats", burst_low, burst_beats));
     end
     if (queue_writes != writes_before) begin
       fail($sformatf("%0d queue writes with TREADY high and no bulk entry", queue_writes - writes_before));

@@ -44,6 +44,7 @@ package gec_gates_watch;
     QUEUE_READ,          // node queue model: WAIT
     QUEUE_NODE,          // node queue model: node emitted
     OUTPUT_PACK,         // output model: run bytes written into the beat
+    OUTPUT_HEAD,         // edge after each code queue read, and output model: bulk entry taken
     OUTPUT_SPARE,        // output model: beat pushed
     CODER                // first before bias word 0 to last after each bias read
   } rule_t;
@@ -62,7 +63,7 @@ package gec_gates_watch;
 
   // One row for each clock gate, found by its wrapper instance path. A gate
   // that no row names fails the bench, and so does a row that names no gate.
-  localparam int GATES = 39;
+  localparam int GATES = 40;
 
   // Key, bank, rule, source memory, address mask and match, first and last edge, slot
   gate_t gate_table [GATES] = '{
@@ -117,8 +118,11 @@ package gec_gates_watch;
     '{"u_nodeq.u_write_gate", "child entry", LIST_WRITE, 0, 0, 0, -1, -1, 0},
     '{"u_nodeq.u_node_gate", "node output", QUEUE_NODE, 0, 0, 0, 0, 0, 0},
 
-    // Output staging, from the code port and the output model below
+    // Output staging, from the code port, the code queue reads and the output
+    // model below. The head register takes an entry one edge after it is read
+    // from weight SRAM 2 or 3.
     '{"u_output.u_pack_gate", "beat assembly bytes", OUTPUT_PACK, 0, 0, 0, 0, 0, 0},
+    '{"u_output.u_head_gate", "code queue head register", OUTPUT_HEAD, 0, 0, 0, 1, 1, 0},
     '{"u_output.u_spare_gate", "output spare", OUTPUT_SPARE, 0, 0, 0, 0, 0, 0}
   };
 
@@ -1150,13 +1154,15 @@ module gec_gates_tb;
   // The coder hands a run over before the packer writes it, and its gate can
   // close meanwhile, so these edges are not load edges of the coder.
   //
-  // Otherwise the beat comes from the code queue. The first beat pushed one or
-  // more edges after a queue read belongs to that read. A bulk entry, from the
-  // assembly while the queue is empty or from a read, shows as equal fill
-  // beats pushed on consecutive edges. Beats that may have waited in the
-  // spare, lone fill beats, and every beat while a read cannot be matched to
-  // a beat are skipped and counted, and so are the beats of the queue for the
-  // assembly rules.
+  // Otherwise the slice takes its beats from the head register of the queue.
+  // The first beat pushed two or more edges after a queue read belongs to that
+  // read. A bulk entry from the assembly, taken only while the queue is empty,
+  // shows as equal fill beats pushed on consecutive edges. The head register
+  // took it one edge before its first beat when it was empty before that edge,
+  // that is when the beat before was pushed straight from the assembly or no
+  // beat moved. Beats that may have waited in the spare, lone fill beats, and
+  // every beat while a read cannot be matched to a beat are skipped and
+  // counted, and so are the beats of the queue for the assembly rules.
   int skipped [GATES] = '{default: 0};
   int direct_beats = 0;
   int queue_beats = 0;
@@ -1192,6 +1198,7 @@ module gec_gates_tb;
     typedef enum {DIRECT, QUEUED, UNKNOWN} source_t;
     int      previous_direct = -1;
     int      previous_load = -1;
+    source_t previous_source = UNKNOWN;
     int      writes = 0;
     int      reads = 0;
     int      matched = 0;
@@ -1207,6 +1214,7 @@ module gec_gates_tb;
       if (in_reset(at)) begin
         previous_direct = -1;
         previous_load = -1;
+        previous_source = UNKNOWN;
         writes = 0;
         reads = 0;
         matched = 0;
@@ -1216,17 +1224,15 @@ module gec_gates_tb;
         continue;
       end
 
-      // Count the queue accesses, each read due one edge later, when a beat
-      // read goes straight into the slice; a bulk entry read comes an edge
-      // later through the head register, which the match below allows
+      // Count the queue accesses, each read due two edges later
       if (coding[at] && queue_write(at)) begin
         writes++;
       end
       if (queue_read(at)) begin
         reads++;
       end
-      if (same_epoch(at - 1, at) && queue_read(at - 1)) begin
-        reads_due.push_back(at - 1);
+      if (same_epoch(at - 2, at) && queue_read(at - 2)) begin
+        reads_due.push_back(at - 2);
       end
 
       // An empty port with nothing stored and no read in flight means an empty queue
@@ -1272,6 +1278,14 @@ module gec_gates_tb;
         if (timed && port_load(at + 1) && port_free(at) && same_epoch(at + 1, at) && fill_beat(at + 1)
             && same_beat(at + 1, at)) begin
           bulk_entries++;
+          if (same_epoch(at - 2, at) && port_free(at - 2)
+              && (!port_load(at - 1) || (previous_load == at - 1 && previous_source == DIRECT))) begin
+            mark_rule(OUTPUT_HEAD, at, -1);
+          end else begin
+            skip_rule(OUTPUT_HEAD);
+          end
+        end else begin
+          skip_rule(OUTPUT_HEAD);
         end
       end else begin
         source = DIRECT;
@@ -1301,12 +1315,16 @@ module gec_gates_tb;
         end
       end else begin
         queue_beats += source == QUEUED;
+        if (source == UNKNOWN && fill_beat(at)) begin
+          skip_rule(OUTPUT_HEAD);
+        end
       end
       if (!checked) begin
         skip_rule(OUTPUT_PACK);
       end
       previous_direct = source == DIRECT && timed ? at : -1;
       previous_load = at;
+      previous_source = source;
     end
   endtask
 
@@ -1358,6 +1376,12 @@ module gec_gates_tb;
             end
           end
 
+          // The head register captures the read data one edge after a queue read
+          OUTPUT_HEAD: begin
+            if (queue_read(at)) begin
+              mark(gate, at, row.first, row.last);
+            end
+          end
           default: begin
           end
         endcase
@@ -1379,7 +1403,7 @@ module gec_gates_tb;
              direct_beats, queue_beats, bulk_entries);
     $display("gates: the code queue wrote %0d entries into weight SRAMs 2 and 3 and read %0d back", writes, reads);
     if (bulk_entries == 0) begin
-      fail("no bulk entry was sent");
+      fail("no bulk entry went from the beat assembly into the head register");
     end
     if (writes == 0 || reads == 0) begin
       fail("no code queue entry went through the SRAMs behind the bulk entry");
@@ -1462,7 +1486,7 @@ module gec_gates_tb;
         end
       end
 
-      if (gate_table[gate].rule inside {OUTPUT_PACK, OUTPUT_SPARE}) begin
+      if (gate_table[gate].rule inside {OUTPUT_PACK, OUTPUT_HEAD, OUTPUT_SPARE}) begin
         $display("gates: %s %0d edges passed, %0d held while coding, %0d loads, %0d missed, %0d beats skipped",
                  gate_table[gate].key, passed, held, loads, missed, skipped[gate]);
       end else begin
