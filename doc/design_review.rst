@@ -369,10 +369,13 @@ them.
      - The queue does not fit the goal of 67% utilization: only 24.7 um2 are
        left, and the plan's registers and selects need about 110 to 140 um2.
      - serious
-     - Not met. The queue is needed for the throughput target, and the
-       die is fixed. The goal stays, and the routed utilization (67.09%)
-       stands in ``signoff/pending`` with its cause.
-     - ``check_database`` of ``make speed_checks`` (run 057)
+     - Not met after three layouts: 67.52%, 67.09%, and 67.1% already at
+       routing without the hand-over FIFO and the head register's data,
+       where clock-tree hold repair on the scan inputs grew by more than
+       those saved. The goal stays, and the best figure (67.09%) stands in
+       ``signoff/pending`` with its cause.
+     - ``check_database`` of ``make speed_checks`` and the sign-off goals
+       (runs 057 and 059)
    * - 37
      - "Every pin of the SRAM is driven from a register" is false: the queue
        adds a select level at the address, CE, WE and write data of SRAMs 2
@@ -403,4 +406,4 @@ them.
        spare register is full, so a held code stream alone never uses the
        SRAMs and stops the node input after as many beats as before.
      - ``test=backpressure`` of the main bench (each held stall reaches the
-       node input), run 058
+       node input), run 059

@@ -496,6 +496,71 @@ sign-off timing (the fault's run in run 053), so no slack fails on it.
        derate
      - ``make sram_check``
 
+Release 1.7
+===========
+
+Release 1.7 changes the packer and adds the code queue (*gec specification*,
+Probability unit and range coder and Code queue); the locked bench runs as in
+1.6. The new runs of the bench of long pending runs and the code queue's unit
+bench were written from *gec interface* and *gec specification* without
+reading the RTL (the unit bench read only the port list of
+``gec_code_output``). The one-byte subtrees of ``runs_packets`` were first
+measured at 160.015 on the new RTL with the array never idle: the node input
+runs fewer symbols ahead of the array on one-byte beats than on full ones,
+and that lead counts in the figure. A 500-byte subtree was then added at the
+end, by the RTL's author, so that both ends of the window lie in full beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``test=runs_packets``
+     - the 65,535-byte subtree, then 400 subtrees of one random byte (a beat
+       nearly every symbol) and one of 500 bytes; every packet and the
+       throughput figure
+   * - ``test=runs_single``
+     - the 400 one-byte subtrees alone, the control of ``runs_packets``
+   * - ``test=runs_stall``
+     - the workload of ``runs_mixed`` with TREADY in random stretches of 1 to
+       40 cycles and held low once for 480,000 cycles behind the long run;
+       every packet, the AXI4-Stream stability rule, and a pause of the node
+       input of at least 16,000 cycles
+   * - ``make code_queue_bench``
+     - ``gec_code_output`` alone with a model of the array's grants (slots
+       of 128 busy and 32 free cycles, random and idle phases) and of the SRAM
+       rows: ``queue_random`` (20,000 runs of 1 to 30,000 bytes, three seeds),
+       ``queue_drain`` (the last stored entry read back while runs arrive, 400
+       rounds), ``queue_full`` (256 entries behind a 196,610-byte run) and
+       ``queue_bulk`` (runs of 100,000 and 196,610 bytes); every byte, TKEEP
+       and TLAST, the rows and order of the accesses, the idle flag and the
+       counter pulses
+
+On the RTL of release 1.6 ``runs_packets`` gives 160.118 and fails, and
+``runs_mixed`` 160.101; on 1.7 every test of ``make runs_bench`` passes with
+160.000 (run 057). Both clock-gate benches count only array reads of rows 32
+to 159 of weight SRAMs 2 and 3, and add a steered subtree whose run of about
+100 bytes is held at the port while later subtrees queue behind it, so that
+the head register's gate opens and entries pass through the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - ``coder_runs_one_byte``, the packer writes one byte a cycle and hands
+       on no bulk entry
+     - ``runs_latency``
+   * - ``queue_bulk_off``, no bulk entry
+     - ``runs_mixed``
+   * - ``queue_full_ignored``, a write when 256 entries are stored
+     - ``queue_full`` of ``make code_queue_bench``
+   * - ``queue_read_overtaken``, an entry bypasses one being read back
+     - ``queue_drain`` of ``make code_queue_bench``
+
+The fault ``coder_waits_for_runs`` of 1.6 (no hand-over FIFO) was dropped:
+with the bulk entry it passes every test of both benches.
+
 Known weaknesses
 ================
 
@@ -598,11 +663,27 @@ Known weaknesses
 * The bench of long runs uses one table set (every frequency 2), so each
   symbol shifts once. Runs built by two or three shifts a symbol, which a
   large total allows, are not steered; a 65,535-byte subtree could then reach
-  a count of up to 196,610, which only the RTL's width and the model's
-  assertion cover. The estimate that a run of up to about 12,800 bytes never
-  stops the array assumes one hand-over a symbol and is not run.
-* ``runs_throughput`` and ``runs_latency`` count for coverage and mutants;
-  ``runs_long``, ``runs_wrap`` and ``runs_mixed`` run only in
-  ``make runs_bench``. No bench holds TREADY low while a long run is written;
-  the review of the change did, with a unit bench of the packer that is not
-  in the repository.
+  a count of up to 196,610, which at the block level only the RTL's width and
+  the model's assertion cover. Runs of 196,610 bytes run in the code queue's
+  unit bench only.
+* ``runs_throughput`` and ``runs_latency`` count for coverage and mutants,
+  and so do the four tests of the code queue's unit bench; ``runs_long``,
+  ``runs_wrap``, ``runs_mixed``, ``runs_packets``, ``runs_single`` and
+  ``runs_stall`` run only in ``make runs_bench``.
+* The code queue fills to 256 entries only in the unit bench, whose grants
+  and SRAM rows are a model written from the specification. At the block
+  level the queue holds at most a few dozen entries (``runs_stall`` holds the
+  stream behind a bulk entry, which stops further writes), and the array's
+  own grant logic is exercised by the benches of long runs and of the clock
+  gates only.
+* No bench measures what the hand-over FIFO adds since the bulk entry: the
+  packer without it passes every test, and a probe of ``runs_packets`` with
+  subtrees of one to six bytes behind the long run gave 160.000 with and
+  without it (run 057). The coder's waits for the SRAMs' free cycles behind
+  a bulk entry are covered by that probe and the estimate in *gec
+  specification* (Code queue) alone.
+* No test resets the core while packets wait in the code queue.
+* The throughput figure depends on the shape of the node beats at b0 and
+  b1, because the node input runs a different number of symbols ahead of the
+  array on one-byte beats; ``runs_packets`` ends in full beats for this
+  reason.
