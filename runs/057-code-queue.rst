@@ -1,10 +1,10 @@
-===================================================
-Run 057: the code queue, on the RTL and two layouts
-===================================================
+====================================================
+Run 057: the code queue, on the RTL and four layouts
+====================================================
 
 Run 057 covers the mend of the throughput miss ``runs_mixed`` of release 1.6
-and the two layouts of it, on the working trees of 5913c78 to ca1fd0b (RTL)
-and 0fe52d1 (checks). The RTL changes are in ``rtl/gec_code_output.v``,
+and the four layouts of it, on the working trees of 5913c78 to 3eabcc7, with
+the RTL of ca1fd0b in the final one. The RTL changes are in ``rtl/gec_code_output.v``,
 ``rtl/gec_mac_array.v`` and ``rtl/gec.v``.
 
 The fault
@@ -120,7 +120,22 @@ the utilization goal stands in ``signoff/pending`` with the best figure,
 enable paths under 20 ps at SS to SLVT (three on layout B: 15.5, 15.8 and
 19.0 ps in the flow).
 
+A fourth layout removed the hand-over FIFO alone, on a clone in a build
+folder of its own. Its synthesis came out larger than B's (30,613.6 um2,
+54,254 cells) and it reached 67.1% at routing, so it was stopped there.
+
 Layout D
 ========
 
-The RTL of layout B with the enable rounds of the ECO; see run 059.
+The RTL of layout B with the enable rounds of the ECO. It equals layout B
+through routing; the ECO moved 38 cells of port paths and 17 of the three
+short enable paths to SLVT::
+
+    eco: 3 clock-gate enables below 20.0 ps
+    eco: gate round 1: 17 cells moved, 0 enables below the target
+    eco: worst setup at SS 11.9 ps before, 13.7 after; hold at FF 12.4 before, 12.2 after
+
+The short checks, the view checks (the hold of the hand-off constraints at SS
+now within 0.5 ps of the project's, so that row left ``signoff/pending``),
+both clock-gate benches, the bench of long runs and the code queue bench
+passed on it. Its whole sign-off run is run 059.

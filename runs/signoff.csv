@@ -13,20 +13,20 @@ gec,synth_cells,52291
 gec,timed_endpoints,55978
 gec,wire_length_um,465652
 gec-1600,bench_cycles_per_symbol,160
-gec-1600,cell_area_um2,10172.6
+gec-1600,cell_area_um2,10242.5
 gec-1600,core_area_um2,49335.8
 gec-1600,die_area_um2,51314.7
 gec-1600,excepted_endpoints,0
 gec-1600,exceptions,2
-gec-1600,hold_slack_ns,0.011215
+gec-1600,hold_slack_ns,0.011211
 gec-1600,period_ns,0.625
-gec-1600,power_mw,132.838
-gec-1600,setup_slack_ns,0.014577
-gec-1600,stdcell_energy_nj,3293.15
-gec-1600,stdcell_power_mw,40.9583
-gec-1600,synth_cells,52859
-gec-1600,timed_endpoints,56618
-gec-1600,wire_length_um,474843
+gec-1600,power_mw,133.384
+gec-1600,setup_slack_ns,0.013154
+gec-1600,stdcell_energy_nj,3318.27
+gec-1600,stdcell_power_mw,41.2708
+gec-1600,synth_cells,53624
+gec-1600,timed_endpoints,57148
+gec-1600,wire_length_um,513323
 gec-eco1,bench_cycles_per_symbol,160
 gec-eco1,cell_area_um2,9715.76
 gec-eco1,core_area_um2,49335.8
