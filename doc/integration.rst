@@ -5,7 +5,7 @@ gec integration notes
 gec is a flat ASAP7 hard macro of 277.452 x 184.950 um that codes lidar octree
 occupancy bytes into a range-coded stream. It contains eleven SRAM macros and
 runs its core at 1.375 GHz, or at 1.6 GHz in the speed grade of releases
-1.5 and 1.6. The node stream enters on the west edge, the code stream leaves
+1.5 to 1.7. The node stream enters on the west edge, the code stream leaves
 on the east edge, and AXI4-Lite, the clocks, the resets and scan are on the
 north edge. The ports and registers are specified in
 *gec interface*.
@@ -16,9 +16,49 @@ with ``--release``. The layout equals that of commit a53a498 (run 011).
 Release 1.1 changes the block by an ECO on that layout, release 1.2 adds
 spare cells to the layout of 1.1, and release 1.3 rewires some of them in
 metal only. Release 1.4 lays the block out again with less power,
-release 1.5 is its 1.6 GHz speed grade, and release 1.6 mends its range coder
-and SRAM check timing, laid out again at 1.6 GHz. The sections below give
+release 1.5 is its 1.6 GHz speed grade, release 1.6 mends its range coder
+and SRAM check timing, and release 1.7 adds the code queue, each laid out
+again at 1.6 GHz. The sections below give
 what each changes for you, the latest first.
+
+Release 1.7
+===========
+
+Release 1.7 is the block of release 1.6 with a code queue, so that a long run
+of pending bytes no longer holds up the subtrees coded after it. It fits the
+place of 1.0 to 1.6 in the SoC. It is not signed off: its utilization,
+67.09%, misses the speed grade's goal of 67% (README, Targets and results).
+
+What stays as it was in release 1.6:
+
+* the pins, the outline and the power grid, so the abstract LEF of 1.7 is
+  byte for byte ``views/gec.lef``;
+* the clocks (clk at 625 ps, axil_clk at 1,250 ps, divided by two outside the
+  block), the port budgets, the register map and the reset minimums;
+* the code of every subtree, byte for byte, and the latency bound;
+* how soon a held ``m_axis_code_tready`` holds back the node input while no
+  long run is being sent.
+
+What changes:
+
+* Throughput. Coding keeps 160 clk cycles a symbol when a run of pending
+  bytes of any length a subtree can give is followed at once by dense coding;
+  1.6 stopped the array for about R / 8 - 1,600 cycles there.
+* Queued packets. Behind a long run the block can hold the code of many whole
+  subtrees that it has accepted, up to 256 beats or bulk entries in weight
+  SRAMs 2 and 3. A core reset loses all of them (see Resets).
+* The Liberty models, in ``views/1.7``, have the same arcs as 1.6. With the
+  hand-off constraints the block times the code-stream outputs at +18.3 ps
+  and the scan outputs at +17.1 ps at SS (1.6: +22.9 and +19.0 ps), and the
+  models, whose arcs are about 4 ps more pessimistic, at +14.5 and +13.2 ps.
+* Power for your budget (sign-off power check at TT, workload activity,
+  SRAM share an estimate). Over the coding phase of the workload the block
+  takes 133.38 mW at 1.6 GHz, 41.27 mW of it in the standard cells (1.6:
+  132.84 and 40.96 mW), 3,318.3 nJ in the standard cells. The workload
+  never uses the code queue.
+* Static drop: 1.25% on VDD and 1.62% on VSS, against 1.44% and 1.84%.
+* Scan: 16 chains, 14 of 859 flops, one of 853 and the axil_clk chain of 460
+  (1.6: 850, 847 and 460). Shift stays at 100 MHz.
 
 Release 1.6
 ===========
@@ -64,11 +104,6 @@ What changes:
 * Scan: 16 chains, 14 of 850 flops, one of 847 and the axil_clk chain of 460
   (1.5: 843, 836 and 460), since the packer's run register and queue, less the
   coder's byte emitter, add 109 flops. Shift stays at 100 MHz.
-* Throughput stays at 160 clk cycles a symbol on ordinary data. A run far
-  longer than about 12,800 bytes, followed at once by subtrees that emit a
-  byte for nearly every symbol, holds the array once, for about R / 8 -
-  1,600 cycles (160.101 cycles a symbol for a 65,536-byte run followed by
-  eight random subtrees of 500 bytes).
 
 Release 1.5
 ===========

@@ -683,6 +683,14 @@ Known weaknesses
   a bulk entry are covered by that probe and the estimate in *gec
   specification* (Code queue) alone.
 * No test resets the core while packets wait in the code queue.
+* The control mutant ``'~head_valid_q' stuck at 1`` in ``bulk_direct`` of
+  ``rtl/gec_code_output.v`` survives every bench (run 059). A second bulk
+  entry can be offered only after a full beat that found the head register
+  busy and went into the SRAMs, so the term never decides in a reachable
+  state; that was reasoned from the RTL and not proved.
+* The main bench never makes a bulk entry, so the code queue's SRAM path is
+  covered by the project's benches alone, and the main bench's coverage fell
+  to 97.1% of lines and 97.3% of branches (run 059).
 * The throughput figure depends on the shape of the node beats at b0 and
   b1, because the node input runs a different number of symbols ahead of the
   array on one-byte beats; ``runs_packets`` ends in full beats for this

@@ -642,3 +642,42 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 64,348
      - 
+   * - 057
+     - working trees of 5913c78 to 3eabcc7
+     - the code queue: RTL runs, then four layouts: every beat through the
+       head register (67.52%, held stalls failed the locked bench), the
+       final RTL (67.09%), without the FIFO and head data (67.1% at routing,
+       port ECO stopped), without the FIFO alone (stopped at routing), and
+       the final RTL with the clock-gate enable ECO
+       (``runs/057-code-queue.rst``)
+     - +13.7 (flow)
+     - 0
+     - +28.9 / +11.4 (flow)
+     - 0
+     - 0 router
+     - 64,807
+     - 
+   * - 058
+     - layout of ca1fd0b
+     - whole sign-off run of the second layout, stopped after its checks:
+       setup goal +9.84 ps on a clock-gate enable, utilization goal 67.089%,
+       coverage and mutant runs of the gate benches did not compile
+     - +9.8
+     - 0
+     - 
+     - 0
+     - 0 router
+     - 64,807
+     - 
+   * - 059
+     - layout of 3eabcc7
+     - whole sign-off run of gec-1600 with --record: SIGNOFF OPEN, 29
+       checks passed, faults 10 of 10, the utilization goal open at 67.089%
+       (``runs/059-code-queue-signoff.rst``)
+     - +13.2
+     - 0
+     - +29.3 / +11.2
+     - 0
+     - 0 router
+     - 64,807
+     - 
