@@ -681,3 +681,16 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 64,807
      - 
+   * - 061
+     - clean clone of 16bc236
+     - CI of release 1.7: model, array sizes, layout, early check, sign-off
+       CI checks, short checks, clock-gate bench, bench of long runs, code
+       queue bench; passed in 1,513 s beside a sign-off run; final DEF equal
+       to run 059's
+     - +13.2
+     - 0
+     - 
+     - 0
+     - 0 router
+     - 64,807
+     - 
