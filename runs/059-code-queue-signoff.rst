@@ -85,4 +85,8 @@ false whenever ``head_valid_q`` is set at a bulk offer, and the term never
 decides. This was reasoned from the RTL, not proved; it stands in the
 verification notes' weaknesses.
 
-Not checked here: the build from a clean clone (run 060).
+Run 060 ran ``make signoff`` from an empty build folder on a clean clone of
+08ad32e (4,449 s): SIGNOFF OPEN with the same open goal, faults 10 of 10,
+record 17 of 17, the short checks, view checks and the three benches passing
+with the routed utilization open, and the final DEF equal to this run's
+(a483e74a...). The clone was left unchanged.

@@ -694,3 +694,16 @@ marked, from the flow's extracted timing or the sign-off command.
      - 0 router
      - 64,807
      - 
+   * - 060
+     - clean clone of 08ad32e
+     - make signoff from an empty build folder: SIGNOFF OPEN (30 checks
+       passed, faults 10 of 10, record 17 of 17, the utilization goal open),
+       short checks, view checks and the three benches passing with the
+       routed utilization open; 4,449 s; final DEF equal to run 059's
+     - +13.2
+     - 0
+     - +29.3 / +11.2
+     - 0
+     - 0 router
+     - 64,807
+     - 
